@@ -1,0 +1,152 @@
+siena-bcjr design review
+========================
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan and worked concrete cases through
+it. The table keeps every fault that they could show, with the fix now in
+the siena-bcjr specification and the test or run that covers it. Runs
+named ``tb:NAME`` are testbench runs (``+test=NAME``), and the others are
+the project's own scripts and sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a repeater register on the spine, the upper half of a beat
+       reaches the far partition's sample buffer at edge 6, over the
+       five-cycle limit.
+     - serious
+     - No repeater. Port register, spine register, partition input
+       register, then the two half-beat writes at edges 4 and 5, with both
+       queues falling through when empty.
+     - ``tests/depth``; placed timing of the spine-to-partition hop
+   * - R2
+     - A queue of a few beats caps the block at 4.3 to 5.8 steps a cycle,
+       because a partition writes half a beat a cycle behind a six-cycle
+       credit loop.
+     - serious
+     - Queue depth of eight beats, derived from the credit loop.
+     - ``tb:workload`` (``FIGURE steps_per_kcycle``, goal 5,940)
+   * - R3
+     - One frame followed by a pause leaves its last six windows waiting
+       for the next frame, which the turbo loop cannot send.
+     - serious
+     - A frame-end marker to every partition and backward-only slots.
+     - ``tb:idle_after_frame``, ``tb:short_frames``
+   * - R4
+     - A tap change at full rate meets slots that pair windows of two
+       frames, so either LLRs use the wrong taps or the update waits
+       forever.
+     - serious
+     - Two configuration sets per partition and a generation bit per
+       frame.
+     - ``tb:config_change``
+   * - R5
+     - Shift clocks built as a divider and its inverse give some groups an
+       extra edge when ``scan_en`` switches.
+     - serious
+     - A two-bit Johnson counter on both edges of ``scan_clk`` with
+       decodes that are all low for a quarter of the period, held clear
+       while ``scan_en`` is low.
+     - scan shift simulation; shift-mode timing of the decoded clocks
+   * - R6
+     - A free-running divider powers up in either phase, so the scan
+       ports have no reference edge.
+     - serious
+     - The counter is cleared while ``scan_en`` is low, and group A's
+       clock is forwarded on ``scan_phase``.
+     - scan shift simulation; shift-mode port budgets at sign-off
+   * - R7
+     - ``rst_core_n`` falling just before an edge leaves ``smp_ready``
+       high for one or two edges, so the source counts a beat that is
+       dropped.
+     - serious
+     - ``smp_ready`` and ``llr_valid`` are gated by the reset
+       synchronizer's output.
+     - assertion in every testbench run; ``tb:core_reset``,
+       ``tb:both_resets``
+   * - R8
+     - The partition sized before scan substitution reads 56% when
+       placed.
+     - serious
+     - Size from the scan-substituted netlist with taps.
+     - floorplan check in CI on the placed partition
+   * - R9
+     - At 1.4 W/mm2 a checkerboard of bumps fed at one point each reads
+       2.6 to 3.3%, over the top's share.
+     - serious, rests on a power estimate
+     - 2.0% for the top and 0.4% for a partition, bumps fed over their
+       pad footprint, straps sized from the power density, warm-up array
+       clock-gated.
+     - sign-off ``ir`` at both levels; shift drop script
+   * - R10
+     - Shift drop held without the 1.25 factor.
+     - minor
+     - Shift is held to the same 2.4% and split.
+     - shift drop script at both levels
+   * - R11
+     - ``scan_clk`` undefined in func and capture leaves the counter
+       flops unclocked.
+     - minor
+     - Every clock is defined in every mode and stopped by case analysis.
+     - ``signoff run --early`` in CI for every mode
+   * - R12
+     - Reset synchronizers cannot be scan flops in ASAP7.
+     - minor
+     - They are non-scan and bypassed from the pins in test mode.
+     - chain check, which lists every non-scan flop
+   * - R13
+     - The 8-state fallback had no branch metric.
+     - minor
+     - Memory is log2 of the state count, taps ``g[1..M]``.
+     - ``tests/states8``
+   * - R14
+     - Without a channel scale, prior and channel are weighed right at one
+       SNR only.
+     - minor
+     - ``gamma = x (c (y - isi) + La/2)`` with ``c`` in the register file.
+     - ``tb:snr_high`` and ``tb:workload`` at two SNRs
+   * - R15
+     - SLVT on every ACS cell breaks the 28% cap.
+     - minor
+     - SLVT only on the loop's critical cells, never first in the Vt list.
+     - SLVT count at each level
+   * - S1
+     - A set loaded after the frame that needs it has started: with a
+       frame of set 0, a one-window frame of set 1 and a third frame that
+       reuses set 0 with new taps, windows of the first and third frames
+       share slots but need different contents of set 0.
+     - serious
+     - A set is loaded only once no window of its generation is
+       outstanding, and a new frame's first beat waits until its set is
+       loaded in all six partitions.
+     - ``tb:config_change`` (frames of 6, 1, 4, 7 and 2 windows)
+   * - S2
+     - A core-only reset loses the active taps while the register file
+       still shows the committed ones, so the next frame runs on stale or
+       zero taps.
+     - serious
+     - After a core reset the core asks for the committed set, and
+       ``smp_ready`` stays low until it is loaded.
+     - ``tb:core_reset`` (no software commit after the reset)
+   * - S3
+     - An AHB write issued in the two cycles in which the fabric
+       synchronizer still holds the register file in reset completes with
+       OKAY and is lost.
+     - serious
+     - A response stage without reset answers every transfer to the block
+       with ERROR while the register file is in reset.
+     - ``tb:fabric_reset``
+   * - S4
+     - A fabric-only reset clears the held taps while the core may still
+       capture them, so a frame can run on a mixed set.
+     - serious
+     - The crossing's data registers have no reset and are rewritten only
+       once the core has acknowledged the request or its withdrawal.
+     - ``tb:fabric_reset``

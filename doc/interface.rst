@@ -1,0 +1,449 @@
+siena-bcjr interface
+====================
+
+This is what the turbo controller, the fabric and the tester see of
+siena-bcjr at its ports and registers. The algorithm and the number formats
+are in the siena-bcjr specification (sections Algorithm and Clocks).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - use
+   * - ``clk_core``
+     - in
+     - 1
+     - west
+     -
+     - core clock, 900 MHz
+   * - ``clk_fabric``
+     - in
+     - 1
+     - west
+     -
+     - fabric clock, 500 MHz, asynchronous to ``clk_core``
+   * - ``scan_clk``
+     - in
+     - 1
+     - west
+     -
+     - shift clock pin, 400 MHz, used in shift only
+   * - ``rst_core_n``
+     - in
+     - 1
+     - west
+     - asynchronous
+     - core reset, active low
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - west
+     - asynchronous
+     - fabric reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - south
+     - ``clk_core``
+     - sample beat valid
+   * - ``smp_ready``
+     - out
+     - 1
+     - south
+     - ``clk_core``
+     - sample beat accepted at this edge if ``smp_valid`` is high
+   * - ``smp_data``
+     - in
+     - 128
+     - south
+     - ``clk_core``
+     - eight sample lanes
+   * - ``llr_valid``
+     - out
+     - 1
+     - south
+     - ``clk_core``
+     - LLR beat valid
+   * - ``llr_ready``
+     - in
+     - 1
+     - south
+     - ``clk_core``
+     - LLR beat taken at this edge if ``llr_valid`` is high
+   * - ``llr_data``
+     - out
+     - 64
+     - south
+     - ``clk_core``
+     - eight LLRs
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - west
+     - ``clk_fabric``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - west
+     - ``clk_fabric``
+     - AHB-Lite slave outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - static
+     - 0 in func, 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - static in each mode
+     - 1 in shift
+   * - ``scan_in``
+     - in
+     - 54
+     - west
+     - its chain's shift clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 54
+     - west
+     - its chain's shift clock
+     - scan chain outputs
+   * - ``scan_phase``
+     - out
+     - 1
+     - west
+     - ``shift_clk_a``
+     - group A's shift clock, forwarded so that the tester has the phase
+
+Every input is sampled on the rising edge of its clock. The budgets are an
+input delay of 450 ps on ``smp_*`` and ``llr_ready``, an output delay of
+500 ps on ``smp_ready`` and ``llr_*``, 1,100 ps in and 1,000 ps out on
+``ahb_*``, and 2 ns on the scan ports in shift, each against its chain's
+own shift clock.
+
+South pin order
+~~~~~~~~~~~~~~~
+
+The turbo controller abuts the south edge, and its pins run from west to
+east in this order: ``smp_valid``, ``smp_ready``, ``smp_data[0]`` to
+``smp_data[127]``, ``llr_ready``, ``llr_valid``, ``llr_data[0]`` to
+``llr_data[63]``.
+
+Sample beat
+-----------
+
+A beat is accepted at a rising edge of ``clk_core`` at which ``smp_valid``
+and ``smp_ready`` are both high. ``smp_data`` holds eight 16-bit lanes,
+lane ``j`` in bits ``16j+15`` to ``16j``, the oldest sample in lane 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane bits
+     - field
+   * - 7:0
+     - sample ``y``, two's complement
+   * - 13:8
+     - prior ``La``, two's complement
+   * - 15:14
+     - tag bits ``2j+1`` and ``2j``
+
+.. list-table:: Tag bits
+   :header-rows: 1
+
+   * - tag
+     - lane and bit
+     - meaning
+   * - 0
+     - lane 0, bit 14
+     - frame start: set on the first beat of a frame
+   * - 1
+     - lane 0, bit 15
+     - frame end: set on the last beat of a frame
+   * - 3:2
+     - lane 1, bits 15:14
+     - turbo pass number, reported in ``STATUS``
+   * - 15:4
+     - lanes 2 to 7
+     - reserved, write 0; the block ignores them
+
+A frame is a whole number of 64-sample windows, one window being eight
+beats. The first beat after reset, and the first beat after a frame end, is
+the first beat of a frame. A frame-end tag on a beat that is not the last of
+a window is ignored, and a frame-start tag on a beat that is not the first of
+a frame is ignored. Either sets ``STATUS.format_error``, as does a first beat
+without its frame-start tag.
+
+LLR beat
+--------
+
+A beat is delivered at a rising edge of ``clk_core`` at which ``llr_valid``
+and ``llr_ready`` are both high. ``llr_data`` holds eight 8-bit extrinsic
+LLRs, two's complement in LLR units from -127 to 127, the oldest step in
+bits 7:0. Beats come in stream order, eight for each window, with no tags.
+``llr_data`` holds its value while ``llr_valid`` is high and
+``llr_ready`` is low.
+
+Registers
+---------
+
+The register file is an AHB-Lite slave on ``clk_fabric`` with zero wait
+states. Only ``ahb_haddr[5:2]`` is decoded. A write changes only the byte
+lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select. Unmapped addresses
+read as 0 and ignore writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``CTRL``
+     - 0
+     - write 1
+     - 0
+     - ``commit``: send ``SCALE`` and ``TAP1`` to ``TAP4`` to the core.
+       Reads 0.
+   * - 0x04
+     - ``STATUS``
+     - 0
+     - read
+     - 0
+     - ``pending``: a commit has not yet been taken by the core
+   * -
+     -
+     - 1
+     - read
+     -
+     - ``core_reset``: the core is in reset (synchronized)
+   * -
+     -
+     - 2
+     - read
+     -
+     - ``idle``: no sample or LLR is held anywhere in the core
+       (synchronized)
+   * -
+     -
+     - 5:4
+     - read
+     - 0
+     - ``pass``: pass number of the newest frame started
+   * -
+     -
+     - 8
+     - write 1 to clear
+     - 0
+     - ``format_error``: a tag was out of place (see Sample beat)
+   * - 0x08
+     - ``SCALE``
+     - 7:0
+     - read/write
+     - 0x10
+     - channel scale ``c``, unsigned, four fractional bits (1.0)
+   * - 0x0C
+     - ``TAP1``
+     - 7:0
+     - read/write
+     - 0
+     - tap ``g[1]``, two's complement, sample LSB
+   * - 0x10
+     - ``TAP2``
+     - 7:0
+     - read/write
+     - 0
+     - tap ``g[2]``
+   * - 0x14
+     - ``TAP3``
+     - 7:0
+     - read/write
+     - 0
+     - tap ``g[3]``
+   * - 0x18
+     - ``TAP4``
+     - 7:0
+     - read/write
+     - 0
+     - tap ``g[4]``, unused with 8 states
+   * - 0x1C
+     - ``FRAMES``
+     - 7:0
+     - read
+     - 0
+     - frames whose last LLR beat has left, modulo 256 (synchronized
+       from the core, so it lags by a few cycles)
+
+Configuration
+~~~~~~~~~~~~~
+
+Software writes ``SCALE`` and the taps, writes 1 to ``CTRL.commit``, and
+polls ``STATUS.pending`` until it reads 0. Every frame whose first beat is
+sent after that uses the new set. A frame already started keeps its set to
+the end.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - A tap or scale write while a commit is crossing to the core
+     - The core takes a held copy made at the commit, so the write never
+       mixes into the set in flight. It goes to the core at the next
+       commit.
+   * - A commit while ``STATUS.pending`` is 1
+     - The second commit is queued and sends the register values of the
+       moment when the first has been taken. The core keeps only the
+       newest set that it has taken.
+   * - A tap change between back-to-back frames (commit, wait for
+       ``pending`` to clear, send the next frame)
+     - The next frame uses the new set, and the frames before it keep
+       theirs, even when they share slots in the partitions. If both sets
+       are still in use by older frames, the new frame's first beat waits
+       (``smp_ready`` falls once the queues fill) until the older of them
+       has been collected.
+   * - ``llr_ready`` low while a frame ends
+     - LLR beats wait in the partitions and the collector, the frame-end
+       drain goes on as far as the reorder buffers allow, and the source
+       is stopped by ``smp_ready`` once the buffers are full. Every LLR
+       comes out, in order, when ``llr_ready`` returns.
+   * - ``rst_core_n`` falls at any point of a sample or LLR transfer
+     - ``smp_ready`` and ``llr_valid`` fall as soon as the pin falls, so
+       no transfer completes at a later edge. Beats accepted before the
+       reset are dropped with everything in flight. After the reset the
+       stream starts again with window 0 and a new frame, once the
+       committed set has been reloaded.
+   * - ``rst_fabric_n`` falls, or is still being synchronized, when an
+       AHB transfer is addressed to the block
+     - The transfer gets the two-cycle ERROR response (``ahb_hreadyout``
+       low and ``ahb_hresp`` high, then both high). A write whose data
+       phase is under way when the reset asserts is lost with every other
+       register value.
+   * - A fabric reset while a commit is crossing
+     - The core takes either the whole set that was committed or nothing
+       of it, never a mix. After the reset the register values are
+       committed again.
+   * - A core reset while a commit is crossing or after it was taken
+     - The core takes the register file's committed set again before it
+       raises ``smp_ready``.
+
+Resets
+~~~~~~
+
+Each reset asserts asynchronously and is released on its own clock
+through two flops. ``rst_core_n`` must be low for at least 16
+``clk_core`` cycles and ``rst_fabric_n`` for at least 16 ``clk_fabric``
+cycles, with both clocks running. The first transfer may start at the
+first edge after the synchronizer releases: an AHB transfer two
+``clk_fabric`` edges after ``rst_fabric_n`` rises gets OKAY, and
+``smp_ready`` rises once the configuration has been reloaded.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition, and the top
+registers its side too, so no combinational path crosses a partition edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, or its group's shift clock in shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - one transfer: a beat, or a frame-end marker
+   * - ``in_warm``
+     - in
+     - 1
+     - the beat is warm-up data for the partition's newest window
+   * - ``in_flush``
+     - in
+     - 1
+     - the transfer is a frame-end marker; ``in_data`` is unused
+   * - ``in_data``
+     - in
+     - 128
+     - the sample beat, with tag bit 4 (lane 2, bit 14) replaced by the
+       window's configuration generation
+   * - ``in_credit``
+     - out
+     - 1
+     - one input queue entry freed
+   * - ``out_valid``
+     - out
+     - 1
+     - one LLR beat
+   * - ``out_data``
+     - out
+     - 64
+     - eight LLRs, as at ``llr_data``
+   * - ``out_credit``
+     - in
+     - 1
+     - one collector entry freed
+   * - ``cfg_valid``
+     - in
+     - 1
+     - load one configuration set
+   * - ``cfg_set``
+     - in
+     - 1
+     - the set loaded
+   * - ``cfg_scale``
+     - in
+     - 8
+     - ``c``
+   * - ``cfg_taps``
+     - in
+     - 32
+     - ``g[1]`` in bits 7:0 to ``g[4]`` in bits 31:24
+   * - ``stat_idle``
+     - out
+     - 1
+     - nothing held in the partition
+   * - ``stat_error``
+     - out
+     - 1
+     - sticky: a transfer arrived with no queue entry free
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan chains
+
+The input queue holds eight transfers and the collector four beats for
+each partition, so the top starts with eight input credits and a partition
+with four output credits after reset.

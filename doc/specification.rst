@@ -1,0 +1,625 @@
+siena-bcjr specification
+========================
+
+siena-bcjr is the soft-output detector of the broadband satellite downlink
+demodulator. It takes unwhitened matched-filter samples of a
+faster-than-Nyquist QPSK carrier at 0.8 symbol spacing, one real dimension
+at a time, and returns extrinsic LLRs to the LDPC decoder, with which it
+shares a turbo loop of up to four passes. Six copies of one partition
+(``bcjr_part``) each run a sliding-window max-log BCJR over a 16-state
+reduced trellis. The top level (``bcjr_top``) cuts the sample stream into
+windows, deals them to the partitions in turn and puts the LLRs back in
+order. The block is built in ASAP7 at 900 MHz.
+
+What is seen at the ports and registers is given in the interface
+specification (siena-bcjr interface, all sections). This document gives
+the algorithm, the schedule and the implementation plan.
+
+Throughput
+----------
+
+Each partition completes one trellis step per core cycle, so the block
+does six steps per cycle, 5.4 G steps/s at 900 MHz. Four turbo passes over
+a 600 Mbaud QPSK carrier need 4 x 2 x 600 M = 4.8 G steps/s, which leaves
+12.5% of margin. The sample port carries eight samples a beat, so it needs
+0.75 beats per cycle at full load, and the LLR port the same.
+
+The throughput figure is the number of LLRs delivered per 1,000 core
+cycles over the steady part of the sustained workload: after the pipeline
+has filled and before the source stops, over at least 10,000 cycles. The
+goal is at least 5,940, which is six per cycle less 1% for the edges of the
+count. A schedule that loses one cycle in each 64-cycle slot would give
+5,908 and miss it.
+
+Algorithm
+---------
+
+Trellis
+~~~~~~~
+
+The symbols are ``x[k]`` in {+1, -1}, coded as a bit ``u = 0`` for +1 and
+``u = 1`` for -1. The parameter ``STATES`` sizes the design (16, or 8 if
+trial synthesis had run over, never more than 16), and the memory is
+``M = log2(STATES)``. The state before step ``k`` holds the last ``M``
+symbols. Bit ``i`` of the state number ``s`` is the bit of ``x[k-1-i]``, so
+bit 0 is the newest symbol.
+
+Step ``k`` with input bit ``u`` goes from ``s`` to
+``next(s, u) = ((s << 1) | u) mod STATES``. The two predecessors of a
+state ``t`` are ``t >> 1`` and ``(t >> 1) + STATES/2``, and both reach it
+with ``u = t & 1``. Pairs of states ``2j`` and ``2j+1`` therefore share the
+predecessors ``j`` and ``j + STATES/2``, which is the radix-2 butterfly
+with perfect-shuffle wiring.
+
+Branch metric
+~~~~~~~~~~~~~
+
+With the Ungerboeck observation model the branch metric of the transition
+from ``s`` with input ``x[k]`` is
+
+::
+
+    gamma(s, u) = x[k] * A(s)
+    A(s)        = sat127( floor(c * (y[k] - isi(s)) / 16) + La[k] )
+    isi(s)      = sum over l = 1..M of g[l] * x_l(s)
+
+where ``x_l(s)`` is +1 when bit ``l-1`` of ``s`` is 0 and -1 when it is 1,
+and ``sat127`` limits a value to the range -127 to +127. The constant
+``g[0]`` term is dropped because ``x[k]`` squared is 1. Each step therefore
+has ``STATES`` distinct magnitudes ``A(s)``, and a branch with ``u = 1``
+takes ``-A(s)``.
+
+The metric unit is half an LLR unit. In these units the prior enters as
+``La`` itself (the plan's ``La/2`` in LLR units) and the channel term as
+``c * (y - isi) / 16``, so ``c`` is the channel reliability (twice the
+inverse noise variance, in sample units) with four fractional bits. At low
+SNR ``c`` is small and the prior dominates.
+
+.. list-table:: Number formats
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range
+   * - sample ``y``
+     - 8-bit two's complement, sample LSB
+     - -128 to 127
+   * - prior ``La``
+     - 6-bit two's complement, LLR units
+     - -32 to 31
+   * - taps ``g[1]`` to ``g[4]``
+     - 8-bit two's complement, sample LSB
+     - -128 to 127
+   * - channel scale ``c``
+     - 8-bit unsigned, four fractional bits
+     - 0 to 15.9375
+   * - ``c * (y - isi)``
+     - 18-bit two's complement before the shift
+     - ``|y - isi| <= 640``, product within 163,200
+   * - branch magnitude ``A``
+     - 8-bit two's complement, clipped
+     - -127 to 127
+   * - state metric
+     - 12-bit, modulo 4096
+     - spread at most 1,016
+   * - LLR out
+     - 8-bit two's complement, LLR units
+     - -127 to 127
+
+``floor`` is an arithmetic right shift by four. The product is formed
+exactly and shifted once, so ``c * y`` and ``c * isi(s)`` may be computed
+apart and subtracted before the shift.
+
+Branch-metric clip and metric width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State metrics are kept modulo 4096 with no normalization step. A modulo
+comparison gives the right answer while the two values compared differ by
+less than 2,048.
+
+The branch metrics of a step lie between ``-G`` and ``+G``, with ``G = 127``,
+so their range is ``R = 2G = 254``. Every state is reached from every state
+in ``M`` steps, so after the first ``M`` steps of a recursion the spread of
+the state metrics (largest less smallest) is at most ``M * R``. Starting
+from equal metrics the spread after ``n < M`` steps is at most ``n * R``.
+With ``M = 4`` the spread is at most 1,016.
+
+An add-compare-select compares two candidates ``m(p0) + gamma0`` and
+``m(p1) + gamma1``, which differ by at most the spread plus ``R``, that is
+``(M + 1) * R = 1,270`` for ``M = 4``. This is below 2,048, so a 12-bit
+modulo metric holds, with a factor of 1.6 to spare. A clip of ``G = 204``
+would be the largest that the 12-bit metric allows. The clip of 127 keeps
+the branch magnitude in eight bits.
+
+The LLR unit adds a forward metric, a branch metric and a backward metric,
+whose sum can spread over 2,286, more than a modulo compare allows. It
+first takes each forward and backward metric relative to that of state 0
+(``m(s) - m(0)``, read as a 12-bit signed number, exact because the spread
+is below 2,048), so its sums are plain integers within 2 x 1,016 + 127 =
+2,159, which fit in 13 bits.
+
+The reference model checks the spread bound at every step of every
+recursion and stops with an error if it is broken.
+
+Forward and backward recursions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a window of 64 steps numbered 0 to 63:
+
+::
+
+    alpha[0](s)   = 0 for every s
+    alpha[k+1](t) = max over p in pred(t) of alpha[k](p) + gamma[k](p, t & 1)
+    beta[64](s)   = the warm-up result, or 0 for every s (see below)
+    beta[k](s)    = max over u of beta[k+1](next(s, u)) + gamma[k](s, u)
+
+``max`` is the modulo maximum: candidate ``a`` is taken over ``b`` when
+``(a - b) mod 4096`` is below 2,048. Which of two equal candidates is taken
+does not change the result.
+
+The forward recursion starts every window from equal metrics, because the
+end of the previous window is computed at the same time on another
+partition. The backward recursion of a window starts from the warm-up
+result: a backward recursion over the first 32 steps of the next window,
+from ``beta(s) = 0`` at its step 32, down to its step 0, whose metrics are
+``beta[64]`` of the window. The warm-up uses the next window's samples,
+priors and configuration set. At the last window of a frame there is no
+warm-up and ``beta[64](s) = 0``.
+
+LLR
+~~~
+
+For step ``k`` of a window:
+
+::
+
+    a(s)   = alpha[k](s) - alpha[k](0)       as 12-bit signed
+    b(s)   = beta[k+1](s) - beta[k+1](0)     as 12-bit signed
+    M0     = max over s of a(s) + A(s) + b(next(s, 0))
+    M1     = max over s of a(s) - A(s) + b(next(s, 1))
+    L      = M0 - M1                          (half LLR units)
+    E[k]   = sat127( floor(L / 2) - La[k] )  (LLR units)
+
+``E`` is the extrinsic LLR. A positive value favours ``x = +1``.
+
+Windows and frames
+~~~~~~~~~~~~~~~~~~
+
+The stream is cut into windows of 64 steps (eight beats). A frame is a
+whole number of windows, from one upwards, and is marked by tags on its
+first and last beats. The reference model (``model/bcjr_model.py``)
+computes the LLRs of a frame from its samples, priors and configuration
+alone, window by window, exactly as above, so the first few LLRs of each
+window carry the small loss of the equal-metric start.
+
+Partition schedule
+------------------
+
+The stream's windows are numbered from 0 after a core reset. Window ``w``
+belongs to partition ``w mod 6``. Partition ``p`` also gets the first four
+beats (32 samples) of window ``w+1`` for the warm-up of window ``w``, so the
+top sends each window to its own partition and its first half to the
+previous partition, ``(w-1) mod 6``. The first window of a frame sends no
+warm-up beats, because the previous window ended the previous frame.
+
+A partition works in slots of 64 cycles. In its slot ``n`` with current
+window ``W``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - works on
+     - result
+   * - forward ACS array
+     - ``W``, steps 0 to 63
+     - alpha of each step into the forward metric store, bank ``n mod 2``
+   * - warm-up ACS array
+     - first 32 steps of the window after ``W`` on the stream (dealt to
+       the next partition), in reverse, from equal metrics; idle if ``W``
+       ends its frame
+     - ``beta[64]`` of ``W``, used in slot ``n+1``
+   * - backward ACS array and LLR unit
+     - the window of slot ``n-1``, steps 63 to 0
+     - beta of each step, and LLRs in reverse step order into reorder bank
+       ``n mod 2``
+
+A slot starts when its inputs are present and the reorder bank that it
+writes is empty. The decision is taken at a slot boundary only:
+
+1. If a backward pass is pending and the next window is complete (all
+   eight beats written, and its four warm-up beats too unless it ends its
+   frame), a full slot starts.
+2. Otherwise, if a backward pass is pending and a frame-end marker has
+   arrived after that window's beats, a backward-only slot starts. Without
+   it the last windows of a frame would wait for the next frame, which the
+   turbo loop cannot send until it has their LLRs.
+3. Otherwise, if no backward pass is pending and the next window is
+   complete, a forward-only slot starts.
+
+A full slot may hold windows of two frames, and each recursion uses the
+configuration set of its own window. Backpressure stops a partition at slot
+boundaries only.
+
+Read schedule
+~~~~~~~~~~~~~
+
+The sample buffer (one 64 x 64 1R1W memory) holds three window areas of 16
+words and two warm-up areas of 8 words. A word holds four samples, each as
+a 16-bit lane of the beat (sample, prior, two tag bits). The single read
+port is shared by a fixed rotation of four cycles: forward, backward,
+warm-up and a free cycle. Each recursion reads one word every four cycles
+and uses one sample a cycle, 40 reads in a 64-cycle slot. A fixed rotation
+needs no arbitration and keeps the three recursions in step.
+
+Each window area holds a window from its first write until its backward
+pass has read it, that is across two slots, while the third area fills.
+The input side writes a window into the next area in turn, and waits if it
+is still in use.
+
+Forward metric store
+~~~~~~~~~~~~~~~~~~~~
+
+Three 128 x 64 1R1W memories side by side form one 128 x 192 memory. A word
+holds the sixteen 12-bit forward metrics of one step, ``alpha[k]``, and two
+banks of 64 words hold two windows. A slot's forward pass writes one bank
+while its backward pass reads the other, one word a cycle. The backward
+pass reads ``alpha[63]`` one cycle after the forward pass of the previous
+slot wrote it, so no read meets a write of the same word.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+Two banks of 64 LLRs in flip-flops. A backward pass writes its LLRs in
+reverse step order into one bank, and the bank is then read out as eight
+beats of eight LLRs in step order, oldest step in the low byte, as the
+top's collector returns credits.
+
+Configuration sets
+~~~~~~~~~~~~~~~~~~
+
+Each partition holds two sets of taps and scale. A set is loaded in one
+transfer on the ``cfg_*`` ports. Within three cycles of the load the
+partition has formed ``c * isi(s)`` for every state from it, and the set
+may be used from the fourth cycle. The top meets this with room to spare,
+because a window reaches a branch-metric unit at least ten cycles after
+its first beat left the distributor.
+
+Every window carries a one-bit configuration generation, which the
+distributor writes into its beats, and a branch-metric unit uses the set
+named by the generation of the window it works on.
+
+The top holds the last committed set from the register file. The rules
+are:
+
+- A committed set is taken by the core once the register file's request
+  crosses, and it applies to every frame whose first beat reaches the
+  distributor afterwards. ``STATUS.pending`` reads 0 from then on.
+- The distributor loads it into the free set (the generation not in use by
+  the newest frame) of all six partitions at once, as soon as no window of
+  that generation is still outstanding (distributed and not yet fully
+  collected).
+- The first beat of a frame waits in the distributor while a set taken by
+  the core is not yet loaded. A frame that starts after a commit therefore
+  never runs on stale taps, however the frames before it are spread over
+  the partitions.
+- After a core reset the core asks the register file for its committed
+  set, and ``smp_ready`` stays low until that set has been loaded. After a
+  fabric reset the register file returns to its reset values and commits
+  them, so the registers and the core always agree once the next frame
+  starts.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place
+     - contents
+   * - port strip
+     - south edge, below the south row
+     - ``smp_*`` input register and a two-entry skid queue that falls
+       through when empty; ``llr_*`` output register and queue
+   * - distributor
+     - spine
+     - window and beat counters, one shared spine register for the beat and
+       a valid, warm-up and flush flag for each partition, credit counters,
+       configuration generation and loading
+   * - collector
+     - spine
+     - a four-beat queue for each partition, credit return, window order
+   * - register file
+     - west end of the spine
+     - AHB-Lite slave on ``clk_fabric``
+   * - crossings
+     - west end of the spine
+     - configuration request and acknowledge, status synchronizers
+   * - resets
+     - west end
+     - one synchronizer per clock, a registered core reset for each
+       partition
+   * - test clock unit
+     - west end
+     - shift clock counter, decodes and the clock muxes
+
+Sample path depth
+~~~~~~~~~~~~~~~~~
+
+The path from a sample port to any partition's sample buffer is at most
+five register stages: the port register (edge 1), the spine register near
+the middle of the longest route (edge 2), the partition's input register
+(edge 3), and the two writes of the beat's halves into the sample buffer
+(edges 4 and 5). Both queues fall through when empty, so an idle path
+meets this exactly. Under load a beat also waits in the queues, which is
+flow control and not path depth. The longest hop, from the spine register
+to the far partition's input register, is about 265 um.
+
+Input queue depth
+~~~~~~~~~~~~~~~~~
+
+A partition takes 12 beats in a slot (8 of its window, 4 of warm-up) and
+writes half a beat a cycle. The distributor may send a partition a beat
+only while it holds a credit for it. The credit loop is six cycles: spine
+register, partition input register, queue write, first half written, the
+credit register in the partition and the distributor's counter.
+
+When the source sends a whole window at one beat a cycle, ``t`` beats have
+been sent after ``t`` cycles and ``(t - 6) / 2`` credits have come back, so
+after the eighth beat seven are outstanding. A depth of eight beats lets a
+window through at full rate, and the queue holds 8 x 131 = 1,048 flops. A
+cycle model of the plan gave 4.3 steps per cycle with four beats, 5.8 with
+six and 6.0 with seven or eight.
+
+Collector credit loop
+~~~~~~~~~~~~~~~~~~~~~
+
+The collector holds four beats for each partition and returns a credit when
+it takes one. Its loop (partition output register, collector queue, credit
+register, partition credit register) is five cycles, so one partition can
+deliver 0.8 beats a cycle, above the 0.75 that the block needs, and the
+queues of the other five partitions fill while one is read.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - uncertainty (hold, setup)
+     - runs in
+   * - ``clk_core``
+     - port
+     - 1.111 ns
+     - 8 ps, 30 ps
+     - func, capture
+   * - ``clk_fabric``
+     - port, asynchronous to ``clk_core``
+     - 2.0 ns
+     - 8 ps, 60 ps
+     - func, capture
+   * - ``scan_clk``
+     - test pin, 400 MHz
+     - 2.5 ns
+     - 8 ps, 100 ps
+     - shift
+   * - ``shift_clk_a``, ``_b``, ``_c``
+     - decoded from ``scan_clk``
+     - 5.0 ns, 1.25 ns high, rising at 0, 1.25 and 2.5 ns
+     - 8 ps, 100 ps
+     - shift
+   * - ``clk`` (partition)
+     - port
+     - 1.111 ns, or 5.0 ns in shift
+     - as above
+     - all
+
+Every clock is defined in every mode and stopped at the muxes by case
+analysis where it does not run, so the shift clock counter is never
+unclocked.
+
+The shift clocks come from one test pin through a two-bit Johnson counter.
+``qr`` takes ``!qf`` on the rising edge of ``scan_clk`` and ``qf`` takes
+``qr`` on the falling edge. The decodes ``a = qr & !qf``, ``b = qr & qf``
+and ``c = !qr & qf`` are 1.25 ns pulses that rise at 0, 1.25 and 2.5 ns,
+and all three are low from 3.75 to 5.0 ns. Only one counter flop changes
+at a time, so the decodes cannot glitch. The counter is held clear while
+``scan_en`` is low, so the first rising edge of ``scan_clk`` after
+``scan_en`` rises starts group A's pulse, and ``scan_en`` always switches
+while every shift clock is low. The generated clocks are defined on the
+decode gates.
+
+Each clock root (one for each partition, three in the top and the register
+file's) passes a mux selected by ``test_mode & scan_en``. The tester
+switches ``scan_en`` only while both inputs of every mux are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_core``, ``clk_fabric``
+   * - shift
+     - 1
+     - 1
+     - the three shift clocks
+   * - capture
+     - 1
+     - 0
+     - ``clk_core`` and ``clk_fabric``, as in func
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift group
+     - clock
+     - contents
+   * - A
+     - ``shift_clk_a``
+     - partitions 0 and 3, register file, crossings, resets
+   * - B
+     - ``shift_clk_b``
+     - partitions 1 and 4, port strip input, distributor
+   * - C
+     - ``shift_clk_c``
+     - partitions 2 and 5, collector, port strip output
+
+Chains are placement-ordered, at most 800 flops, and within 10% of each
+other across the whole block. No chain crosses a group, so no chain
+crossing becomes a hold path. Partition chains end on partition pins and
+join the top's scan ports through buffers only. In shift the SRAM enables
+are held off and every clock gate is forced on by ``scan_en``. ASAP7 scan
+flops have no asynchronous reset, so the RTL uses synchronous resets
+except in the reset synchronizers. The non-scan flops are the shift clock
+counter and the reset synchronizers, which test mode bypasses from the
+reset pins.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` assert asynchronously and are released
+through a two-flop synchronizer on their own clock. Logic behind them is
+reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it keeps
+     - minimum length
+   * - ``rst_core_n`` alone
+     - port strip, distributor, collector, every partition, the core side
+       of the configuration crossing; data in flight is dropped
+     - register file and its committed set; the core asks for that set
+       again after the reset
+     - 16 ``clk_core`` cycles
+   * - ``rst_fabric_n`` alone
+     - register file to its reset values, fabric side of the crossing; an
+       automatic commit of the reset values follows
+     - the core and its traffic; the committed data held for the crossing
+       (no reset), so a capture in flight reads a whole set
+     - 16 ``clk_fabric`` cycles
+   * - both
+     - everything
+     -
+     - the longer of the two
+
+The core reset's length covers its synchronizer (asserts at once), the
+registered fan-out to the partitions (two stages), and the partition's own
+pipelines, which clear at the first edge. The fabric reset's length covers
+the configuration handshake: the request falls at the first fabric edge,
+takes three core cycles to be seen, and any capture and acknowledge already
+under way completes and returns in under six more fabric cycles. Both
+clocks must run during a reset.
+
+While the core is in reset ``smp_ready`` and ``llr_valid`` are low, gated
+by the synchronizer's output so that they fall as soon as the pin asserts.
+While the fabric side is in reset every AHB transfer addressed to the block
+gets the two-cycle ERROR response. A small response stage without reset
+does this. It is a two-flop pipeline of the bus inputs that settles in two
+cycles of ``clk_fabric``.
+
+Floorplan
+---------
+
+The partition is a rectangle about twice as wide as it is tall, sized for
+52% utilization from the scan-substituted netlist with taps. In its own
+frame the four SRAMs stand along the south long edge, flush with the core
+edge, in R0 or MY only, because their pins lie on one side edge on M4. Each
+macro's pin side faces logic. The partition pins are on the north long edge
+and signals route on M1 to M6.
+
+The top is a rectangle with the partitions in two rows of three. The south
+row is placed R0 and the north row MX, so every partition's pins face the
+central channel. The spine runs east to west in that channel and holds the
+distributor, the collector and the buffers of the long routes. The register
+file, crossings, resets and test clock unit sit at the spine's west end next
+to their pins. The port strip runs along the south edge under the south
+row. Plain channels between partitions in a row are at most 12 um. Sample
+and LLR beats cross the south row over the partitions on M7. Top signals
+route on M1 to M7, with M8 and M9 for power only.
+
+::
+
+    +----------------------------------------------------+
+    |  P3 (MX)   | ch |  P4 (MX)   | ch |  P5 (MX)       |  SRAMs on the north edge
+    |============ spine: distributor, collector =========|  pins face the spine
+    |  P0 (R0)   | ch |  P1 (R0)   | ch |  P2 (R0)       |  SRAMs on the south edge
+    |---------------- port strip ------------------------|
+    +----------------------------------------------------+
+      west: AHB, clocks, resets, test      south: smp_*, llr_*
+
+The core clock enters on the west edge, runs along the spine, and reaches
+each partition's ``clk`` pin at the middle of its spine edge. The top's
+tree is balanced against the insertion delay that each partition's timing
+view states.
+
+Power
+-----
+
+Bumps sit at a 50 um pitch over the whole block, VDD and VSS in a
+checkerboard, on M9, so each rail has one bump per 5,000 um2. Each bump
+feeds the grid over its pad footprint. The top has an M8 and M9 mesh over
+the whole die and drops vias through M7 onto the partitions' M6 supply pins
+and onto its own M5 and M6 straps. A partition has M1 rails, M5 and M6
+straps, an M5 grid over each SRAM's M4 pins, and its supply pins on M6.
+
+The drop limit is 3% per rail at 1.25 times the full-load power of
+four-pass traffic at low SNR. A static drop scales with the current, so the
+limit at the measured workload power is 3% / 1.25 = 2.4%. It is shared as
+2.0% for the top grid and 0.4% inside a partition, whose short straps are
+fed from pins across its whole area. The SRAMs count 1.2 mW for each
+128 x 64 and 0.8 mW for each 64 x 64. Shift, with half the flops toggling
+on the 200 MHz shift clocks, is held to the same factor and the same
+split. The warm-up array is clock-gated in its idle half-slot.
+
+Timing plan
+-----------
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV derates and the setup
+uncertainty, hold at SS and FF, and power and drop at TT. The SRAM views
+are typical only, so they get a 10% derate, and every figure that rests on
+them is an estimate.
+
+The ACS loop is the critical path: metric register, 12-bit add, 12-bit
+modulo compare, select, back to the register, in one cycle. Of the
+1,111 ps period, the setup uncertainty takes 30 ps and the 5% late derate
+about 50 ps, which leaves about 1,030 ps for clock-to-output, logic and
+setup. Each array is placed compactly so that its shuffle wiring stays
+short. SLVT is capped at 28% of the cells at each level. The three ACS
+arrays alone are about 30% of all cells, so only the cells of the loop's
+critical paths get SLVT, and SLVT is never first in the flow's Vt list
+(the first one named also sets the flops and clock buffers).
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - main contents
+   * - partition
+     - 22,000 cells, 4 SRAMs
+     - ACS arrays about a third, LLR unit and reorder buffer a quarter,
+       input queue about 1,000 flops
+   * - top
+     - 14,000 cells
+     - spine registers, collector queues, port strip, register file
+   * - block
+     - about 146,000 instances, 24 SRAMs
+     - six partitions and the top

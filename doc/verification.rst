@@ -1,0 +1,139 @@
+siena-bcjr verification
+=======================
+
+The design is checked against a bit-exact reference model written from the
+siena-bcjr specification. The model writes stimulus and expected LLRs for
+each test case, and a self-checking top-level testbench drives the block
+with them, under the traffic, backpressure and resets that each run calls
+for, and compares every LLR beat.
+
+Reference model
+---------------
+
+``model/bcjr_model.py`` computes the LLRs of a frame window by window, as
+the Algorithm section of the specification gives them, with Python
+integers. It wraps state metrics modulo 4096 exactly as the hardware does,
+and it also keeps the same recursions in plain integers to check at every
+step that the metric spread stays within ``M * 254`` and that every
+compare is decided correctly by the modulo rule. A broken bound stops it
+with an error.
+
+``model/gen_cases.py`` draws faster-than-Nyquist BPSK symbols for one real
+dimension, forms the matched-filter output of a root-raised-cosine pulse
+at 0.8 symbol spacing with its coloured noise, quantizes samples and priors
+to the specification's formats, and writes the cases below into
+``tests/cases``. Every generated file starts with a comment line that names
+the generator. ``make cases`` writes them again, and the files are
+committed.
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME`` with four files for
+``$readmemh``. Comment lines start with ``//``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line format
+   * - ``count.hex``
+     - three 32-bit words, one a line: frames, sample beats, LLR beats
+   * - ``frames.hex``
+     - one 64-bit word a frame: bits 7:0 ``c``, 15:8 ``g[1]``, 23:16
+       ``g[2]``, 31:24 ``g[3]``, 39:32 ``g[4]``, 55:40 windows in the
+       frame, 57:56 pass number
+   * - ``beats.hex``
+     - one 128-bit sample beat a line, as at ``smp_data``, tags included,
+       every frame in order
+   * - ``llr.hex``
+     - one 64-bit LLR beat a line, as at ``llr_data``, every frame in order
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - case
+     - contents
+   * - ``workload``
+     - four-pass traffic at low SNR: frames of 24 windows, passes 0 to 3 in
+       turn with priors that grow more reliable, one configuration, at least
+       1,000 windows in all
+   * - ``snr_high``
+     - frames of 12 windows at high SNR, with a second configuration
+   * - ``single_frame``
+     - one frame of 12 windows
+   * - ``short_frames``
+     - frames of one to seven windows, then seven to one
+   * - ``config_change``
+     - back-to-back frames of 6, 1, 4, 7 and 2 windows, each with its own
+       taps and scale
+   * - ``extremes``
+     - full-scale samples and priors with the largest scale, so that every
+       branch metric clips and the state metrics wrap many times
+   * - ``short_traffic``
+     - frames of 12 windows at mid SNR, used by the reset and bus runs
+
+Testbench runs
+--------------
+
+``tb/bcjr_tb.sv`` instantiates ``bcjr_top`` as ``dut`` and takes
+``+test=NAME``. Each run prints ``BENCH PASS`` as its last line, or
+``BENCH FAIL`` with the reason. A watchdog ends a run that hangs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - sustained full-load traffic; prints ``FIGURE steps_per_kcycle N``
+       over the steady part, at least 10,000 cycles; gives the activity for
+       power
+   * - ``idle_after_frame``
+     - one frame followed by idle input: every LLR comes out (review R3)
+   * - ``short_frames``
+     - frames of one to seven windows (review R3)
+   * - ``config_change``
+     - a new configuration before each of back-to-back frames, checked frame
+       by frame against the model (review R4 and the load rule)
+   * - ``bursty``
+     - random gaps at the source and random ``llr_ready`` backpressure,
+       including during frame ends
+   * - ``snr_high``
+     - a second SNR and scale (review R14)
+   * - ``core_reset``
+     - ``rst_core_n`` alone at its minimum length in mid-traffic and in each
+       cycle of a sample and an LLR transfer; the configuration is reloaded
+       without software; a transfer in the first cycle after the reset
+   * - ``fabric_reset``
+     - ``rst_fabric_n`` alone at its minimum length in mid-traffic and while
+       a commit crosses; AHB transfers during and just after the reset
+   * - ``both_resets``
+     - both resets together from a state reached by random traffic
+   * - ``ahb``
+     - every register, byte-lane writes, unmapped addresses, commit while
+       pending
+   * - ``extremes``
+     - clipped branch metrics and wrapping state metrics
+
+Every run checks in every cycle that no sample or LLR handshake completes
+while ``rst_core_n`` or its synchronized release is low, and that no AHB
+transfer addressed to the block gets OKAY while the fabric side is in
+reset.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it shows
+   * - ``tests/depth``
+     - on an idle path both halves of a beat reach the far partition's
+       sample buffer by edge 5 (review R1)
+   * - ``tests/xprop``
+     - a four-state Icarus run in which no control output is unknown after
+       reset
+   * - ``tests/states8``
+     - the model and the RTL at eight states (review R13)
