@@ -27,3 +27,34 @@ $(BUILD)/cases.done: $(CASE_STAMP)
 
 include flow/part.mk
 include flow/top.mk
+
+# Floorplan and scan targets of the placed partition, and the same check on
+# planted faults, each of which must fail
+OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(THREADS)
+.PHONY: check-floorplan-part
+check-floorplan-part: $(BUILD)/bcjr_part/3_place.odb
+	ODB=$< TARGETS=tests/floorplan/bcjr_part.tcl $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl
+	@for fault in macro_orientation pin_side plain_flop; do \
+	  log=$(BUILD)/bcjr_part/reports/floorplan_fault_$$fault.log; \
+	  ODB=$< TARGETS=tests/floorplan/bcjr_part.tcl FAULT=$$fault $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl > $$log 2>&1; \
+	  if grep -q '^FLOORPLAN CHECK FAIL' $$log; then \
+	    echo "check-floorplan: planted fault $$fault found"; grep -m1 '^FAIL' $$log; \
+	  else \
+	    echo "check-floorplan: the planted fault $$fault was not found, see $$log"; exit 1; \
+	  fi; \
+	done
+
+# Continuous integration
+SIGNOFF_ONLY := lock,design,bench
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/bcjr_part.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_part_function
+	signoff run signoff/bcjr_top.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_top_function
+
+ci-flow: part-place check-floorplan-part
+
+ci-early: part-place top-synth
+	signoff run signoff/bcjr_part.toml --early $(BUILD)/bcjr_part/3_place.odb --out $(BUILD)/signoff/ci_part_early
+	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
