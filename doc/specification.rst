@@ -38,10 +38,12 @@ Trellis
 ~~~~~~~
 
 The symbols are ``x[k]`` in {+1, -1}, coded as a bit ``u = 0`` for +1 and
-``u = 1`` for -1. The parameter ``STATES`` sizes the design (16, or 8 if
-trial synthesis had run over, never more than 16), and the memory is
-``M = log2(STATES)``. The state before step ``k`` holds the last ``M``
-symbols. Bit ``i`` of the state number ``s`` is the bit of ``x[k-1-i]``, so
+``u = 1`` for -1. The parameter ``STATES`` sizes the design, and the memory
+is ``M = log2(STATES)``. It is 16 (``M = 4``), as planned (section Size
+gives the trial synthesis). The RTL and the model also work at 8 states
+(``M = 3``, tap ``g[4]`` unused), and never at more than 16.
+
+The state before step ``k`` holds the last ``M`` symbols. Bit ``i`` of the state number ``s`` is the bit of ``x[k-1-i]``, so
 bit 0 is the newest symbol.
 
 Step ``k`` with input bit ``u`` goes from ``s`` to
@@ -71,9 +73,10 @@ takes ``-A(s)``.
 
 The metric unit is half an LLR unit. In these units the prior enters as
 ``La`` itself (the plan's ``La/2`` in LLR units) and the channel term as
-``c * (y - isi) / 16``, so ``c`` is the channel reliability (twice the
-inverse noise variance, in sample units) with four fractional bits. At low
-SNR ``c`` is small and the prior dominates.
+``c * (y - isi) / 16``. The scale is ``c = 2 g0 / sigma^2``, where ``g0`` is
+the matched filter's centre tap and ``sigma^2`` the noise variance, both in
+sample LSBs, held with four fractional bits. At low SNR ``c`` is small and
+the prior weighs more.
 
 .. list-table:: Number formats
    :header-rows: 1
@@ -122,7 +125,8 @@ so their range is ``R = 2G = 254``. Every state is reached from every state
 in ``M`` steps, so after the first ``M`` steps of a recursion the spread of
 the state metrics (largest less smallest) is at most ``M * R``. Starting
 from equal metrics the spread after ``n < M`` steps is at most ``n * R``.
-With ``M = 4`` the spread is at most 1,016.
+The spread is at most 762 with ``M = 3`` and 1,016 with ``M = 4``. The
+bounds below are worked for ``M = 4``, so they hold at both sizes.
 
 An add-compare-select compares two candidates ``m(p0) + gamma0`` and
 ``m(p1) + gamma1``, which differ by at most the spread plus ``R``, that is
@@ -607,19 +611,40 @@ critical paths get SLVT, and SLVT is never first in the flow's Vt list
 Size
 ----
 
+The plan estimated 22,000 cells for a partition and 14,000 for the top,
+with the state count as the main lever. Trial synthesis (the flow's Yosys
+script, ASAP7 SS libraries, before scan substitution) gave:
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - estimate
-     - main contents
+     - ``STATES``
+     - cells
+     - flops
+     - cell area
    * - partition
-     - 22,000 cells, 4 SRAMs
-     - ACS arrays about a third, LLR unit and reorder buffer a quarter,
-       input queue about 1,000 flops
+     - 16
+     - 40,113
+     - 5,462
+     - 6,346 um2 with SRAMs
+   * - partition
+     - 8
+     - 27,364
+     - 4,187
+     - 4,385 um2 with SRAMs
    * - top
-     - 14,000 cells
-     - spine registers, collector queues, port strip, register file
-   * - block
-     - about 146,000 instances, 24 SRAMs
-     - six partitions and the top
+     -
+     - 11,925
+     -
+     -
+
+The sign-off configuration plans 44,000 cells for a partition and 28,000
+for the top, twice the plan's estimates, which allows for ASAP7's small
+cells. At 16 states the partition comes to 40,113 cells, within that
+planned size, so ``STATES`` stays at the planned 16. At 8 states the
+partition would come nearer the plan's 22,000, but the forward metric store
+of three 128 x 64 memories is laid out for sixteen 12-bit metrics a step,
+and eight would leave one of its memories without a use. Throughput per
+cycle does not depend on the state count. The block holds about 252,000
+cells and 24 SRAMs.
