@@ -58,3 +58,11 @@ ci-flow: part-place check-floorplan-part
 ci-early: part-place top-synth
 	signoff run signoff/bcjr_part.toml --early $(BUILD)/bcjr_part/3_place.odb --out $(BUILD)/signoff/ci_part_early
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
+
+# Own Icarus checks: sample path depth and four-state reset
+.PHONY: check-depth check-xprop
+check-depth:
+	tests/icarus_check.sh depth tests/depth/depth_tb.v depth_tb tests/depth/extra_stage.patch DEPTH
+
+check-xprop:
+	tests/icarus_check.sh xprop tests/xprop/xprop_tb.v xprop_tb tests/xprop/lost_reset.patch XPROP

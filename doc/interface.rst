@@ -252,6 +252,14 @@ read as 0 and ignore writes, with an OKAY response.
      - write 1 to clear
      - 0
      - ``format_error``: a tag was out of place (see Sample beat)
+   * -
+     -
+     - 9
+     - read
+     - 0
+     - ``overflow``: a partition's input queue took a transfer with no
+       entry free since the last core reset (synchronized). It can only
+       follow a fault in the top's credit count.
    * - 0x08
      - ``SCALE``
      - 7:0
@@ -287,8 +295,9 @@ read as 0 and ignore writes, with an OKAY response.
      - 7:0
      - read
      - 0
-     - frames whose last LLR beat has left, modulo 256 (synchronized
-       from the core, so it lags by a few cycles)
+     - frames whose last LLR beat has left since the last core reset,
+       modulo 256 (synchronized from the core, so it lags by a few
+       cycles). A fabric reset alone does not clear it.
 
 Configuration
 ~~~~~~~~~~~~~

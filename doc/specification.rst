@@ -72,7 +72,7 @@ has ``STATES`` distinct magnitudes ``A(s)``, and a branch with ``u = 1``
 takes ``-A(s)``.
 
 The metric unit is half an LLR unit. In these units the prior enters as
-``La`` itself (the plan's ``La/2`` in LLR units) and the channel term as
+``La`` itself (``La/2`` in LLR units) and the channel term as
 ``c * (y - isi) / 16``. The scale is ``c = 2 g0 / sigma^2``, where ``g0`` is
 the matched filter's centre tap and ``sigma^2`` the noise variance, both in
 sample LSBs, held with four fractional bits. At low SNR ``c`` is small and

@@ -30,6 +30,7 @@ module bcjr_regfile (
 
   input  wire        core_reset,
   input  wire        core_idle,
+  input  wire        overflow,
   input  wire        error_toggle,
   input  wire [1:0]  pass,
   input  wire [7:0]  frames_gray
@@ -174,6 +175,7 @@ module bcjr_regfile (
   // Status synchronizers
   wire core_reset_sync;
   wire core_idle_sync;
+  wire overflow_sync;
   wire [1:0] pass_sync;
   wire [7:0] frames_sync;
 
@@ -189,6 +191,13 @@ module bcjr_regfile (
     .rst_n (rst_n),
     .d     (core_idle),
     .q     (core_idle_sync)
+  );
+
+  bcjr_sync u_sync_overflow (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (overflow),
+    .q     (overflow_sync)
   );
 
   genvar bit_index;
@@ -270,7 +279,7 @@ module bcjr_regfile (
   // Read data
   always @(*) begin
     case (data_index)
-      4'd1: ahb_hrdata = {23'd0, format_error, 2'd0, pass_stable, 1'b0, core_idle_sync, core_reset_sync, pending};
+      4'd1: ahb_hrdata = {22'd0, overflow_sync, format_error, 2'd0, pass_stable, 1'b0, core_idle_sync, core_reset_sync, pending};
       4'd2: ahb_hrdata = {24'd0, scale};
       4'd3: ahb_hrdata = {24'd0, tap1};
       4'd4: ahb_hrdata = {24'd0, tap2};

@@ -277,7 +277,9 @@ module bcjr_top (
   wire [7:0]  cfg_scale;
   wire [31:0] cfg_taps;
   wire [5:0]  part_idle;
+  wire [5:0]  part_error;
   wire        core_idle;
+  reg         overflow;
   wire        top_empty = port_in_empty & distributor_empty & collector_empty & port_out_empty;
 
   bcjr_config u_config (
@@ -306,6 +308,15 @@ module bcjr_top (
     .idle           (core_idle)
   );
 
+  // Queue overflow flag
+  always @(posedge clk_core_a) begin
+    if (!core_rst_n) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= |part_error;
+    end
+  end
+
   // Register file
   bcjr_regfile u_regfile (
     .clk           (clk_regfile),
@@ -327,13 +338,13 @@ module bcjr_top (
     .held_taps     (held_taps),
     .core_reset    (~core_rst_n),
     .core_idle     (core_idle),
+    .overflow      (overflow),
     .error_toggle  (error_toggle),
     .pass          (pass),
     .frames_gray   (frames_gray)
   );
 
-  // Partitions. Their stat_error flags are left open, because no register
-  // reports them.
+  // Partitions
   bcjr_part u_part0 (
     .clk        (part_clk[0]),
     .rst_n      (part_rst_n[0]),
