@@ -29,22 +29,17 @@ if {[info exists ::env(FAULT)]} {
     macro_orientation {
       foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
+          $inst setPlacementStatus PLACED
           $inst setOrient MX
           break
         }
       }
     }
     pin_side {
-      set bterm [$block findBTerm clk]
       place_pin -pin_name clk -layer M5 -location [list [um [expr {[$die xMin] + [$die dx] / 2}]] 0] -pin_size {0.072 0.288}
     }
     plain_flop {
-      foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          $inst swapMaster [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
-          break
-        }
-      }
+      odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] planted_flop
     }
     default {
       error "unknown fault $::env(FAULT)"
