@@ -1,4 +1,4 @@
-include = "signoff/bcjr_top.limits.toml"
+include = ["signoff/bcjr_top.limits.toml", "signoff/bcjr_top.bumps.toml"]
 design = "designs/bcjr_top.json"
 patience = 6
 

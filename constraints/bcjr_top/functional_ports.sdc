@@ -1,0 +1,40 @@
+# bcjr_top port budgets in func and capture
+
+source /opt/signoff/sdc.tcl
+
+# sample and LLR ports
+set outside [at_mean_arrival clk_core]
+set core_inputs [get_ports {smp_valid smp_data* llr_ready}]
+set core_outputs [get_ports {smp_ready llr_valid llr_data*}]
+set_input_delay {*}$outside -max 450 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 500 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# scan ports
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+# Outside shift the tester holds scan_in still and does not strobe
+# scan_out, so the scan ports are bounded like asynchronous pins and not
+# timed against a clock.
+set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
+set_max_delay 1000 -ignore_clock_latency -to $scan_outputs
+# No hold check on the idle scan ports.
+set_false_path -hold -from $scan_inputs
+set_false_path -hold -to $scan_outputs
+
+# AHB-Lite
+set outside [at_mean_arrival clk_fabric]
+set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set bus_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$outside -max 1100 $bus_inputs
+set_input_delay {*}$outside -min 0 $bus_inputs
+set_output_delay {*}$outside -max 1000 $bus_outputs
+set_output_delay {*}$outside -min 0 $bus_outputs
+
+# forwarded shift clock
+# scan_phase carries group A's clock, which runs in shift only. It keeps the
+# shift budget against its own source so that the port is never untimed.
+set outside [at_mean_arrival shift_clk_a]
+set_output_delay {*}$outside -max 2000 [get_ports scan_phase]
+set_output_delay {*}$outside -min 0 [get_ports scan_phase]

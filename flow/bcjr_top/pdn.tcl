@@ -1,0 +1,52 @@
+# bcjr_top power grid
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# strap sizes
+# At about 1.4 W/mm2 and 0.7 V the block draws 2.0 uA/um2. Each rail has one
+# bump per 5,000 um2, so a bump carries about 10 mA. M8 and M9 count 0.40 ohm
+# a square at sign-off, and straps of 1.6 um every 10 um for each net make
+# a mesh of 0.40 x 10 / 1.6 = 2.5 ohm a square in each direction. A bump
+# that feeds over its 16 um pad a cell of 40 um radius then drops about
+#   10 mA x 2.5 / (2 pi) x (ln(40 / 8) - 1/2) = 4.4 mV
+# or 0.6% of the supply. That leaves most of the top's 2.0% for M7 and the
+# vias down to the partitions' M6 pins and the top's own M5 and M6 straps.
+# M7 straps of 0.544 um every 10.24 um cross the partitions' M6 pins, which
+# repeat every 5.4 um, so every partition takes current at about 1,600
+# crossings for each net.
+
+# top grid
+# The M5 and M6 straps and the rails stop at the partitions' halo, while M7,
+# M8 and M9 run over the whole die. The M9 straps are the top's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.576 -pitch 10.24 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default V6 and V8 arrays break the cut spacing rules, so they get
+# wider cut pitches.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# The top's M7 straps pass over every partition and drop onto its M6 pins.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells bcjr_part \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# bumps
+# The feed points go to a [power] table for the sign-off configuration.
+source $::env(LEVEL_DIR)/bumps.tcl
+write_bump_sources $out_dir/bumps.toml

@@ -1,0 +1,50 @@
+# Partition flow stages
+
+PART_OUT := $(BUILD)/bcjr_part
+PART_STAMPS := $(BUILD)/stamps/bcjr_part
+PART_LEVEL := flow/bcjr_part
+PART_SDC := constraints/bcjr_part/func.sdc
+PART_SDC_ALL := $(sort $(wildcard constraints/bcjr_part/*.sdc))
+PART_SETTINGS := $(PART_LEVEL)/settings.tcl flow/scripts/platform.tcl flow/scripts/session.tcl
+
+# Yosys is single-threaded. Its abc hangs under a long TMPDIR.
+PART_ENV := LEVEL_DIR=$(PART_LEVEL) OUT_DIR=$(PART_OUT) SDC=$(PART_SDC) THREADS=$(THREADS) TMPDIR=/tmp
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: part-synth part-floorplan part-place part-views
+
+part-synth: $(PART_OUT)/1_synth.v
+part-floorplan: $(PART_OUT)/2_floorplan.odb
+part-place: $(PART_OUT)/3_place.odb
+part-views: $(PART_OUT)/views/bcjr_part_FF.lib
+
+# synthesis
+$(PART_STAMPS)/synth.sha: FORCE
+	@flow/stamp $@ $(PART_RTL) flow/scripts/synth.tcl $(PART_LEVEL)/settings.tcl flow/scripts/platform.tcl
+
+$(PART_OUT)/1_synth.v: $(PART_STAMPS)/synth.sha
+	@mkdir -p $(PART_OUT)/logs $(PART_OUT)/reports
+	$(PART_ENV) RTL="$(PART_RTL)" yosys -q -c flow/scripts/synth.tcl -l $(PART_OUT)/logs/1_synth.log
+
+# floorplan, pins, taps, scan flops and power grid
+$(PART_STAMPS)/floorplan.sha: $(PART_OUT)/1_synth.v FORCE
+	@flow/stamp $@ $< flow/scripts/floorplan.tcl $(wildcard $(PART_LEVEL)/*.tcl) $(PART_SETTINGS) $(PART_SDC_ALL)
+
+$(PART_OUT)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sha
+	$(PART_ENV) $(OPENROAD) flow/scripts/floorplan.tcl -log $(PART_OUT)/logs/2_floorplan.log
+
+# placement and its timing repair
+$(PART_STAMPS)/place.sha: $(PART_OUT)/2_floorplan.odb FORCE
+	@flow/stamp $@ $< flow/scripts/place.tcl flow/scripts/image.tcl $(PART_SETTINGS) $(PART_SDC_ALL)
+
+$(PART_OUT)/3_place.odb: $(PART_STAMPS)/place.sha
+	$(PART_ENV) $(OPENROAD) flow/scripts/place.tcl -log $(PART_OUT)/logs/3_place.log
+
+# abstract and timing views for the top, one corner a session
+$(PART_STAMPS)/views.sha: $(PART_OUT)/3_place.odb FORCE
+	@flow/stamp $@ $< flow/scripts/views.tcl $(PART_SETTINGS) $(PART_SDC_ALL)
+
+$(PART_OUT)/views/bcjr_part_FF.lib: $(PART_STAMPS)/views.sha
+	@mkdir -p $(PART_OUT)/views
+	$(PART_ENV) CORNER=SS $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/views_SS.log
+	$(PART_ENV) CORNER=FF $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/views_FF.log
