@@ -60,9 +60,12 @@ ci-early: part-place top-synth
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
 
 # Own Icarus checks: sample path depth and four-state reset
-.PHONY: check-depth check-xprop
+.PHONY: check-depth check-xprop check-crossing
 check-depth:
 	tests/icarus_check.sh depth tests/depth/depth_tb.v depth_tb tests/depth/extra_stage.patch DEPTH
 
 check-xprop:
 	tests/icarus_check.sh xprop tests/xprop/xprop_tb.v xprop_tb tests/xprop/lost_reset.patch XPROP
+
+check-crossing:
+	tests/icarus_check.sh crossing tests/crossing/crossing_tb.v crossing_tb tests/crossing/held_reset.patch CROSSING

@@ -48,3 +48,4 @@ $(PART_OUT)/views/bcjr_part_FF.lib: $(PART_STAMPS)/views.sha
 	@mkdir -p $(PART_OUT)/views
 	$(PART_ENV) CORNER=SS $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/views_SS.log
 	$(PART_ENV) CORNER=FF $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/views_FF.log
+	$(PART_ENV) CORNER=TT $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/views_TT.log
