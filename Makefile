@@ -45,19 +45,22 @@ check-floorplan-part: $(BUILD)/bcjr_part/3_place.odb
 	done
 
 # Continuous integration
-SIGNOFF_ONLY := lock,design,bench
-.PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
+SIGNOFF_ONLY := lock,design,bench,mutants
+SIGNOFF_CORES ?= 6
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-early ci-checks
 
 ci-function:
-	signoff run signoff/bcjr_part.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_part_function
-	signoff run signoff/bcjr_top.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/bcjr_part.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
+	signoff run signoff/bcjr_top.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_function
 
 ci-flow: part-place check-floorplan-part
 
 ci-early: part-place top-synth
-	signoff run signoff/bcjr_part.toml --early $(BUILD)/bcjr_part/3_place.odb --out $(BUILD)/signoff/ci_part_early
-	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
+	signoff run signoff/bcjr_part.toml --early $(BUILD)/bcjr_part/3_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
+	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
+
+ci-checks: check-depth check-xprop check-crossing
 
 # Own Icarus checks: sample path depth and four-state reset
 .PHONY: check-depth check-xprop check-crossing

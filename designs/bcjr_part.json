@@ -68,7 +68,8 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=ahb",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=shift_clock"
     ]
   },
   "spec": "doc/specification.rst",

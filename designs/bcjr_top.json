@@ -46,7 +46,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 2.5,
       "target_ns": 2.5
     }
   ],
@@ -84,7 +84,8 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=ahb",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=shift_clock"
     ]
   },
   "spec": "doc/specification.rst",

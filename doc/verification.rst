@@ -98,7 +98,9 @@ Testbench runs
        by frame against the model (review R4 and the load rule)
    * - ``bursty``
      - random gaps at the source and random ``llr_ready`` backpressure,
-       including during frame ends
+       including during frame ends, then a steady source into a slow sink
+       so that a backward pass often ends while the other reorder bank is
+       still leaving
    * - ``snr_high``
      - a second SNR and scale (review R14)
    * - ``core_reset``
@@ -115,6 +117,11 @@ Testbench runs
        pending
    * - ``extremes``
      - clipped branch metrics and wrapping state metrics
+   * - ``shift_clock``
+     - ``scan_phase`` in shift: 1.25 ns pulses every 5 ns, the first with
+       the first rising edge of ``scan_clk`` after ``scan_en`` rises; no
+       functional transfer in shift; a frame checked after returning to
+       func (reviews R5 and R6 at the ports)
 
 Every run checks in every cycle that no sample or LLR handshake completes
 while ``rst_core_n`` or its synchronized release is low, and that no AHB
@@ -135,5 +142,61 @@ Own checks
    * - ``tests/xprop``
      - a four-state Icarus run in which no control output is unknown after
        reset
-   * - ``tests/states8``
-     - the model and the RTL at eight states (review R13)
+   * - ``tests/crossing``
+     - a fabric reset of minimum length swept across a commit's request:
+       the held set never changes while the core may sample it, and every
+       set taken is a committed one (review S4)
+   * - ``tests/floorplan``
+     - the placed partition against its floorplan and scan targets
+
+Each own check runs once on the design, where it must pass, and once on a
+planted fault (a patch marked as a deliberate test bug, or a damaged
+database), where it must fail. ``make check-depth``, ``check-xprop``,
+``check-crossing`` and ``check-floorplan-part`` run them.
+
+The 8-state configuration (review R13) has its model cases in
+``tests/cases/states8``, and the RTL passed them in a unit simulation of
+one partition during design. No committed script runs it yet.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic at each level. With the twelve runs the top catches 28 of 30
+and 16 of 20, and the partition 28 of 30 and 20 of 20. Each remaining
+survivor was read, and none can be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - core reset synchronizer's first flop stuck at 1
+     - The reset then releases one edge earlier, but both data ports stay
+       closed until the committed set has been reloaded across the
+       asynchronous crossing, which takes longer. ``STATUS.core_reset`` is
+       synchronized to ``clk_fabric``.
+   * - ``qr`` inverted at the group B decode gate
+     - Group B's shift clock then pulses with group C's. Group B clocks only
+       partitions 1 and 4 and top logic whose chains are stitched in the
+       layout, so only the netlist shift simulation can see it.
+   * - warm-up area busy flag never set for area 0
+     - The flag can only hold back the next warm-up into the same area, two
+       windows later, which always arrives after the area has been read.
+   * - ``pending_area`` also loaded in a backward-only slot
+     - That slot clears the pending window, and the next forward-only slot
+       loads the area again before anything reads it.
+   * - a partition's input register valid loses its reset
+     - The top's spine valid is cleared one stage earlier by the same reset,
+       so the input register loads 0 in every reset cycle anyway.
+   * - flush taken without a valid head
+     - The distributor raises ``in_flush`` only with ``in_valid``, so the
+       head's flush flag is never set without its valid flag.
+   * - forward read enabled in every rotation slot 0
+     - Only adds sample buffer reads whose data only the forward fetch
+       takes, and only while the forward pass runs, when the same word is
+       read anyway.
+   * - warm-up fill area held at 0 or not reset
+     - The two warm-up areas are interchangeable, so only the memory words
+       used and the cycle of a credit return change, which the
+       specification leaves free.
