@@ -105,8 +105,7 @@ the project's own scripts and sign-off checks.
      - The 8-state fallback had no branch metric.
      - minor
      - Memory is log2 of the state count, taps ``g[1..M]``.
-     - model cases ``tests/cases/states8``; a committed 8-state run is
-       still open
+     - ``tests/states8``
    * - R14
      - Without a channel scale, prior and channel are weighed right at one
        SNR only.

@@ -148,15 +148,16 @@ Own checks
        set taken is a committed one (review S4)
    * - ``tests/floorplan``
      - the placed partition against its floorplan and scan targets
+   * - ``tests/states8``
+     - the block with every partition at 8 states against the model's
+       8-state case (review R13)
 
 Each own check runs once on the design, where it must pass, and once on a
 planted fault (a patch marked as a deliberate test bug, or a damaged
 database), where it must fail. ``make check-depth``, ``check-xprop``,
-``check-crossing`` and ``check-floorplan-part`` run them.
+``check-crossing``, ``check-states8`` and ``check-floorplan-part`` run
+them.
 
-The 8-state configuration (review R13) has its model cases in
-``tests/cases/states8``, and the RTL passed them in a unit simulation of
-one partition during design. No committed script runs it yet.
 
 Mutants
 -------
