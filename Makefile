@@ -45,7 +45,7 @@ check-floorplan-part: $(BUILD)/bcjr_part/3_place.odb
 	done
 
 # Continuous integration
-SIGNOFF_ONLY := lock,design,bench,mutants
+SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 6
 .PHONY: ci ci-function ci-flow ci-early ci-checks
 ci: ci-function ci-flow ci-early ci-checks
