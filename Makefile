@@ -56,7 +56,7 @@ ci-function:
 
 ci-flow: part-place check-floorplan-part
 
-ci-early: part-place top-synth
+ci-early: part-place part-views top-synth
 	signoff run signoff/bcjr_part.toml --early $(BUILD)/bcjr_part/3_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
