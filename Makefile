@@ -28,21 +28,28 @@ $(BUILD)/cases.done: $(CASE_STAMP)
 include flow/part.mk
 include flow/top.mk
 
-# Floorplan and scan targets of the placed partition, and the same check on
+# Floorplan and scan targets of a placed level, and the same check on
 # planted faults, each of which must fail
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(THREADS)
-.PHONY: check-floorplan-part
-check-floorplan-part: $(BUILD)/bcjr_part/3_place.odb
-	ODB=$< TARGETS=tests/floorplan/bcjr_part.tcl $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl
-	@for fault in macro_orientation pin_side plain_flop; do \
-	  log=$(BUILD)/bcjr_part/reports/floorplan_fault_$$fault.log; \
-	  ODB=$< TARGETS=tests/floorplan/bcjr_part.tcl FAULT=$$fault $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl > $$log 2>&1; \
+define floorplan_check
+	ODB=$(1) TARGETS=tests/floorplan/$(2).tcl $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl
+	@for fault in $(3); do \
+	  log=$(BUILD)/$(2)/reports/floorplan_fault_$$fault.log; \
+	  ODB=$(1) TARGETS=tests/floorplan/$(2).tcl FAULT=$$fault $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl > $$log 2>&1; \
 	  if grep -q '^FLOORPLAN CHECK FAIL' $$log; then \
 	    echo "check-floorplan: planted fault $$fault found"; grep -m1 '^FAIL' $$log; \
 	  else \
 	    echo "check-floorplan: the planted fault $$fault was not found, see $$log"; exit 1; \
 	  fi; \
 	done
+endef
+
+.PHONY: check-floorplan-part check-floorplan-top
+check-floorplan-part: $(BUILD)/bcjr_part/3_place.odb
+	$(call floorplan_check,$<,bcjr_part,macro_orientation pin_side plain_flop)
+
+check-floorplan-top: $(BUILD)/bcjr_top/3_place.odb
+	$(call floorplan_check,$<,bcjr_top,macro_orientation pin_side plain_flop)
 
 # Continuous integration
 SIGNOFF_ONLY := lock,design,bench,coverage,mutants

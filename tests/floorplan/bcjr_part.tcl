@@ -14,3 +14,4 @@ set centred_pins {clk 0.05}
 set flow_settings flow/bcjr_part/settings.tcl
 set routing_top_layer M6
 set non_scan {}
+set fault_pin clk

@@ -36,7 +36,7 @@ if {[info exists ::env(FAULT)]} {
       }
     }
     pin_side {
-      place_pin -pin_name clk -layer M5 -location [list [um [expr {[$die xMin] + [$die dx] / 2}]] 0] -pin_size {0.072 0.288}
+      place_pin -pin_name $fault_pin -layer M5 -location [list [um [expr {[$die xMin] + [$die dx] / 2}]] 0] -pin_size {0.072 0.288}
     }
     plain_flop {
       odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] planted_flop
@@ -88,7 +88,7 @@ if {[llength $macros] != $macro_count} {
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
-  if {[$inst getOrient] ni $macro_orientations} {
+  if {$macro_orientations ne "" && [$inst getOrient] ni $macro_orientations} {
     fail "$name is placed [$inst getOrient], allowed $macro_orientations"
   }
   if {$macro_edge eq "south" && [$box yMin] != [$core yMin]} {
@@ -99,9 +99,36 @@ foreach inst $macros {
   }
 }
 
+# rows of hardened blocks: orientation by row and plain channels between them
+if {[info exists row_orientations]} {
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set rows {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] < $middle ? "south" : "north"}]
+    set wanted [dict get $row_orientations $row]
+    if {[$inst getOrient] ne $wanted} {
+      fail "[$inst getName] in the $row row is placed [$inst getOrient], expected $wanted"
+    }
+    dict lappend rows $row [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  dict for {row members} $rows {
+    set members [lsort -integer -index 0 $members]
+    if {[llength $members] != $row_length} {
+      fail "[llength $members] blocks in the $row row, expected $row_length"
+    }
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      set gap [um [expr {[lindex $members $index 0] - [lindex $members [expr {$index - 1}] 1]}]]
+      if {$gap > $max_channel} {
+        fail [format "channel of %.2f um before %s, over %.1f um" $gap [lindex $members $index 2] $max_channel]
+      }
+    }
+  }
+}
+
 # keep-outs: no standard cell within the halo of a macro
 set halo [expr {round($macro_keepout * $dbu)}]
-foreach macro $macros {
+foreach macro [expr {$macro_keepout > 0 ? $macros : {}}] {
   set box [$macro getBBox]
   set x0 [expr {[$box xMin] - $halo}]
   set x1 [expr {[$box xMax] + $halo}]
@@ -180,7 +207,13 @@ set plain {}
 foreach inst $flops {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] || [string match ICG* $master]} continue
-  if {[$inst getName] ni $non_scan} {
+  set listed 0
+  foreach pattern $non_scan {
+    if {[string match $pattern [$inst getName]]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
     lappend plain "[$inst getName] ($master)"
   }
 }
