@@ -27,6 +27,7 @@ $(BUILD)/cases.done: $(CASE_STAMP)
 
 include flow/part.mk
 include flow/top.mk
+include flow/scan.mk
 
 # Floorplan and scan targets of a placed level, and the same check on
 # planted faults, each of which must fail
