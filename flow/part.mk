@@ -49,3 +49,43 @@ $(PART_OUT)/views/bcjr_part_FF.lib: $(PART_STAMPS)/views.sha
 	$(PART_ENV) CORNER=SS $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/views_SS.log
 	$(PART_ENV) CORNER=FF $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/views_FF.log
 	$(PART_ENV) CORNER=TT $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/views_TT.log
+
+# clock tree, and setup and hold repair at both corners
+PART_CORNER_SCRIPTS := flow/scripts/corners.tcl $(PART_SETTINGS) $(PART_SDC_ALL)
+
+.PHONY: part-cts part-route part-final
+
+part-cts: $(PART_OUT)/4_cts.odb
+part-route: $(PART_OUT)/5_route.odb
+part-final: $(PART_OUT)/6_final.gds $(PART_OUT)/views/final.done
+
+$(PART_STAMPS)/cts.sha: $(PART_OUT)/3_place.odb FORCE
+	@flow/stamp $@ $< flow/scripts/cts.tcl $(PART_CORNER_SCRIPTS)
+
+$(PART_OUT)/4_cts.odb: $(PART_STAMPS)/cts.sha
+	$(PART_ENV) $(OPENROAD) flow/scripts/cts.tcl -log $(PART_OUT)/logs/4_cts.log
+
+# global and detailed route, fill
+$(PART_STAMPS)/route.sha: $(PART_OUT)/4_cts.odb FORCE
+	@flow/stamp $@ $< flow/scripts/route.tcl $(PART_CORNER_SCRIPTS)
+
+$(PART_OUT)/5_route.odb: $(PART_STAMPS)/route.sha
+	$(PART_ENV) $(OPENROAD) flow/scripts/route.tcl -log $(PART_OUT)/logs/5_route.log
+
+# database, DEF, netlist, GDS and extracted parasitics
+$(PART_STAMPS)/final.sha: $(PART_OUT)/5_route.odb FORCE
+	@flow/stamp $@ $< flow/scripts/final.tcl flow/scripts/image.tcl $(PART_CORNER_SCRIPTS)
+
+$(PART_OUT)/6_final.odb $(PART_OUT)/6_final.v $(PART_OUT)/6_final.gds $(PART_OUT)/6_final.spef &: $(PART_STAMPS)/final.sha
+	$(PART_ENV) $(OPENROAD) flow/scripts/final.tcl -log $(PART_OUT)/logs/6_final.log
+
+# views of the routed partition, one corner a session
+$(PART_STAMPS)/final_views.sha: $(PART_OUT)/6_final.spef FORCE
+	@flow/stamp $@ $(PART_OUT)/6_final.odb $< flow/scripts/views.tcl $(PART_SETTINGS) $(PART_SDC_ALL)
+
+$(PART_OUT)/views/final.done: $(PART_STAMPS)/final_views.sha
+	@mkdir -p $(PART_OUT)/views
+	$(PART_ENV) VIEW_STAGE=6_final CORNER=SS $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/6_views_SS.log
+	$(PART_ENV) VIEW_STAGE=6_final CORNER=FF $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/6_views_FF.log
+	$(PART_ENV) VIEW_STAGE=6_final CORNER=TT $(OPENROAD) flow/scripts/views.tcl -log $(PART_OUT)/logs/6_views_TT.log
+	touch $@

@@ -24,13 +24,14 @@ proc apply_dont_use {} {
   }
 }
 
-# Areas in um2 of standard cells, taps and macros
+# Areas in um2 of standard cells, taps and macros, fillers left out
 proc instance_areas {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set areas {cells 0.0 taps 0.0 macros 0.0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       dict set areas macros [expr {[dict get $areas macros] + $area}]
@@ -182,15 +183,15 @@ proc report_paths {report count} {
 }
 
 # cells
-# Cell counts leave out taps and macros, and the SLVT share is checked
-# against its cap.
+# Cell counts leave out taps, fillers and macros, and the SLVT share is
+# checked against its cap.
 proc report_cells {report} {
   global slvt_max_share
   set counts {cells 0 slvt 0 lvt 0 rvt 0 scan 0 plain_flops 0 buffers 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
     dict incr counts cells
     switch -glob $name {
       *_SL { dict incr counts slvt }

@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed level for the level above, one corner a session
+# Abstract and timing view of a level for the level above, one corner a session
 
 source [file dirname [info script]]/session.tcl
 
@@ -6,15 +6,28 @@ set corner $::env(CORNER)
 set views $out_dir/views
 file mkdir $views
 
-read_db $out_dir/3_place.odb
+# A placed level is timed on estimated wires and ideal clocks, a routed
+# one on its extracted parasitics with the tree propagated.
+set stage 3_place
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
+read_db $out_dir/$stage.odb
 read_liberty_views $corner
 set timing_view 1
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC)
 # The level above derates the block's arcs itself, so the views leave out
 # the derates of the block's own constraints.
 unset_timing_derate
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $out_dir/$stage.spef
+}
 
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
