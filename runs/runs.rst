@@ -63,3 +63,21 @@ them has run. Areas are die areas.
      -
      -
      - ``top-place-01.rst``
+   * - part-route-01
+     - routed, sign-off timing and layout
+     - +85.5 (extracted)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 14,027
+     - ``part-route-01.rst``
+   * - part-route-02
+     - routed, sign-off timing, layout, drc, lvs
+     - +83.7 (extracted)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 14,027
+     - ``part-route-01.rst``
