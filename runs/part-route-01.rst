@@ -15,10 +15,11 @@ Sign-off failed three checks::
 
 The 23 slow clock pins sat on the four leaf nets on which the SRAM clock
 pins had been hung after the tree, so each SRAM now gets its own buffer
-of the nearest leaf's size. The placement stage's tie splitting names a
+of the nearest leaf's size. The placement stage's tie splitting named a
 new tie cell and its net alike, which Verilog and SPEF readers cannot tell
-apart, so the final stage renames such nets with a ``_net`` suffix. The
-fix belongs in the placement stage and is open.
+apart. For part-route-02 the final stage renamed such nets; since then
+the placement and floorplan stages give the nets their own names, and
+the partition has not been routed again on that placement.
 
 The second run:
 

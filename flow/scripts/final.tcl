@@ -18,17 +18,6 @@ if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
 
-# net names
-# The tie cells that placement split out share their names with their
-# nets, which a Verilog or SPEF reader can't tell apart, so such a net is
-# renamed with a _net suffix.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
-
 # database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
 write_db $out_dir/6_final.odb

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_tie [odb::dbNet_create $block scan_tie_lo]
-set tie_cell [odb::dbInst_create $block [$db findMaster [cell_name TIELOx1 $first_vt]] scan_tie_lo]
+set tie_cell [odb::dbInst_create $block [$db findMaster [cell_name TIELOx1 $first_vt]] scan_tie]
 [$tie_cell findITerm L] connect $scan_tie
 
 set scan_count 0

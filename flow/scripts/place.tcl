@@ -48,7 +48,9 @@ proc split_tie {tie bin} {
     } else {
       set name "[$tie getName]_$index"
       set cell [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      # A net may not share its cell's name, which netlist and SPEF readers
+      # would take for one object.
+      set tie_net [odb::dbNet_create $block ${name}_net]
       [$cell findITerm [[$output getMTerm] getName]] connect $tie_net
       foreach iterm $iterms {
         $iterm disconnect
