@@ -372,9 +372,10 @@ credit register in the partition and the distributor's counter.
 When the source sends a whole window at one beat a cycle, ``t`` beats have
 been sent after ``t`` cycles and ``(t - 6) / 2`` credits have come back, so
 after the eighth beat seven are outstanding. A depth of eight beats lets a
-window through at full rate, and the queue holds 8 x 131 = 1,048 flops. A
-cycle model of the plan gave 4.3 steps per cycle with four beats, 5.8 with
-six and 6.0 with seven or eight.
+window through at full rate, and the queue holds 8 x 131 = 1,048 flops. The
+design review (siena-bcjr design review, finding R2) quotes 4.3 steps per
+cycle with four beats, 5.8 with six and 6.0 with seven or eight, and the
+workload run at eight beats gives 5,997 LLRs per 1,000 cycles.
 
 Collector credit loop
 ~~~~~~~~~~~~~~~~~~~~~
