@@ -12,9 +12,13 @@ set_output_delay {*}$outside -max 500 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # reset pins
-# In capture the test mode bypass takes both reset pins to registers. A
-# zero input delay starts their paths, which the common bound then holds.
-set_input_delay {*}$outside 0 [get_ports {rst_core_n rst_fabric_n}]
+# In capture the test mode bypass takes both reset pins to registers and
+# to the gated port handshakes. A zero input delay starts their paths,
+# which the common bound then holds. It counts from the ideal clock edge,
+# because the bound ignores clock latency: counted from the mean register
+# arrival (695 ps), the delay left 305 ps for every path from the west edge
+# and none to llr_valid.
+set_input_delay -clock clk_core 0 [get_ports {rst_core_n rst_fabric_n}]
 
 # scan ports
 set scan_inputs [get_ports scan_in*]
