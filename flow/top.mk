@@ -61,12 +61,44 @@ $(TOP_STAMPS)/route.sha: $(TOP_OUT)/4_cts.odb FORCE
 $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sha
 	$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl -log $(TOP_OUT)/logs/5_route.log
 
+# ECO on the routed top, one sign-off mode a session: functional (with the
+# level's own edits to the test clocks and hold buffers), capture, shift,
+# then routing of the changed nets
+TOP_ECO_SCRIPTS := flow/scripts/eco.tcl $(wildcard $(TOP_LEVEL)/eco/*.tcl) $(TOP_CORNER_SCRIPTS)
+
+.PHONY: top-eco
+top-eco: $(TOP_OUT)/5_eco.odb
+
+$(TOP_STAMPS)/eco_func.sha: $(TOP_OUT)/5_route.odb FORCE
+	@flow/stamp $@ $< $(TOP_ECO_SCRIPTS)
+
+$(TOP_OUT)/5_eco_func.odb: $(TOP_STAMPS)/eco_func.sha
+	$(TOP_ENV) ECO_MODE=func ECO_INPUT=5_route ECO_OUTPUT=5_eco_func $(OPENROAD) flow/scripts/eco.tcl -log $(TOP_OUT)/logs/5_eco_func.log
+
+$(TOP_STAMPS)/eco_capture.sha: $(TOP_OUT)/5_eco_func.odb FORCE
+	@flow/stamp $@ $< $(TOP_ECO_SCRIPTS)
+
+$(TOP_OUT)/5_eco_capture.odb: $(TOP_STAMPS)/eco_capture.sha
+	$(TOP_ENV) ECO_MODE=capture ECO_INPUT=5_eco_func ECO_OUTPUT=5_eco_capture $(OPENROAD) flow/scripts/eco.tcl -log $(TOP_OUT)/logs/5_eco_capture.log
+
+$(TOP_STAMPS)/eco_shift.sha: $(TOP_OUT)/5_eco_capture.odb FORCE
+	@flow/stamp $@ $< $(TOP_ECO_SCRIPTS)
+
+$(TOP_OUT)/5_eco_shift.odb: $(TOP_STAMPS)/eco_shift.sha
+	$(TOP_ENV) ECO_MODE=shift ECO_INPUT=5_eco_capture ECO_OUTPUT=5_eco_shift $(OPENROAD) flow/scripts/eco.tcl -log $(TOP_OUT)/logs/5_eco_shift.log
+
+$(TOP_STAMPS)/eco_route.sha: $(TOP_OUT)/5_eco_shift.odb FORCE
+	@flow/stamp $@ $< flow/scripts/eco_route.tcl $(TOP_SETTINGS)
+
+$(TOP_OUT)/5_eco.odb: $(TOP_STAMPS)/eco_route.sha
+	$(TOP_ENV) ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco $(OPENROAD) flow/scripts/eco_route.tcl -log $(TOP_OUT)/logs/5_eco_route.log
+
 # database, DEF, netlist, GDS with the partitions' GDS merged, parasitics
-$(TOP_STAMPS)/final.sha: $(TOP_OUT)/5_route.odb $(PART_OUT)/views/final.done FORCE
+$(TOP_STAMPS)/final.sha: $(TOP_OUT)/5_eco.odb $(PART_OUT)/views/final.done FORCE
 	@flow/stamp $@ $< $(PART_OUT)/views/bcjr_part.gds flow/scripts/final.tcl flow/scripts/image.tcl $(TOP_CORNER_SCRIPTS)
 
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.spef &: $(TOP_STAMPS)/final.sha
-	$(TOP_ENV) $(OPENROAD) flow/scripts/final.tcl -log $(TOP_OUT)/logs/6_final.log
+	$(TOP_ENV) FINAL_INPUT=5_eco $(OPENROAD) flow/scripts/final.tcl -log $(TOP_OUT)/logs/6_final.log
 
 # The sign-off configuration reads the bump table that the floorplan stage
 # writes, as a committed copy.

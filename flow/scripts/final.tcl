@@ -4,7 +4,12 @@ source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/image.tcl
 
-read_db $out_dir/5_route.odb
+# A level with an ECO stage names its result.
+set routed 5_route
+if {[info exists ::env(FINAL_INPUT)]} {
+  set routed $::env(FINAL_INPUT)
+}
+read_db $out_dir/$routed.odb
 set corners {SS FF}
 read_corner_views $corners
 set ::clock_tree_built 1
