@@ -11,16 +11,32 @@ OWN_CHECKS := check-bumps check-flat-timing \
 SIGNOFF_CHECKS := signoff-part signoff-top $(OWN_CHECKS)
 
 # Every check runs, whatever the ones before it gave, and the summary fails
-# the run afterwards.
-.PHONY: signoff signoff-checks
-signoff: part-final top-final
-	$(MAKE) --no-print-directory signoff-checks
+# the run afterwards. The checks of a level start once that level's final
+# stage is built, so with make -j the partition's checks run while the top
+# is still being routed.
+PART_CHECKS := signoff-part check-ir-shift-part check-layout-part \
+  check-scan-part check-chains-part check-floorplan-part \
+  check-depth check-xprop check-crossing check-states8
+TOP_CHECKS := $(filter-out $(PART_CHECKS),$(SIGNOFF_CHECKS))
 
-signoff-checks:
+.PHONY: signoff signoff-verdicts
+signoff:
 	@rm -rf $(CHECKS)
-	flow/run_check signoff-part signoff run signoff/bcjr_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_part
-	flow/run_check signoff-top signoff run signoff/bcjr_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_top
-	@for check in $(OWN_CHECKS); do \
-	  flow/run_check $$check $(MAKE) --no-print-directory $$check; \
-	done
+	-$(MAKE) --no-print-directory -k signoff-verdicts
 	flow/signoff_summary $(SIGNOFF_CHECKS)
+
+# The top's stages come first, so that make gives them a job slot ahead of
+# the partition's checks whenever one frees up.
+signoff-verdicts: top-final $(addprefix verdict-,$(SIGNOFF_CHECKS))
+
+$(addprefix verdict-,$(PART_CHECKS)): part-final
+$(addprefix verdict-,$(TOP_CHECKS)): part-final top-final
+
+verdict-signoff-part:
+	flow/run_check signoff-part signoff run signoff/bcjr_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_part
+
+verdict-signoff-top:
+	flow/run_check signoff-top signoff run signoff/bcjr_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_top
+
+verdict-check-%:
+	flow/run_check check-$* $(MAKE) --no-print-directory check-$*
