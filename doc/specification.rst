@@ -585,7 +585,24 @@ route on M1 to M7, with M8 and M9 for power only.
 The core clock enters on the west edge, runs along the spine, and reaches
 each partition's ``clk`` pin at the middle of its spine edge. The top's
 tree is balanced against the insertion delay that each partition's timing
-view states.
+view states. The balance delays the early roots ahead of their muxes'
+functional inputs, so in shift, where the clock enters each mux on its
+other input, the roots of one group come apart again. A partition's root
+carries the partition's insertion delay (about 250 ps at SS) and the top's
+own roots and the register file's do not. The top's ECO stage therefore
+delays the early roots of each shift group at the mux's shift input until
+every root meets the group's latest within 10 ps at SS. Scan links between
+roots of one group are then ordinary hold paths.
+
+The top is closed by an ECO on its routed database, one sign-off mode a
+session (func, capture, shift), on extracted parasitics: the mode's
+constraints are read, slew and hold are repaired, setup as well outside
+shift, and the changed cells are legalized with the others held in
+place. The func session also mends the test clocks (the shift balance
+above, repeaters on long shift clock nets, a select inverter next to each
+mux) and the port strip's clock branch, and it takes out the route stage's
+hold buffers so that hold is repaired again on extracted wires. The
+database is then routed again as a whole.
 
 Power
 -----
