@@ -126,3 +126,12 @@ them has run. Areas are die areas.
      - 0
      - 111,686
      - ``top-route-02.rst``
+   * - top-route-03
+     - ECO stage, routed, GDS, whole ``make signoff``
+     - -11.9 (func, SS); -47.7 (capture output)
+     - -308.4
+     - -79.0 (FF, port inputs)
+     - 0
+     - 0 router violations; 2,039 sign-off M4.W.3 markers
+     - 111,686
+     - ``top-route-03.rst``
