@@ -10,6 +10,19 @@ if {[info exists ::env(FINAL_INPUT)]} {
   set routed $::env(FINAL_INPUT)
 }
 read_db $out_dir/$routed.odb
+
+# unique names
+# Yosys stops on a netlist where a net has the name of a cell, as the
+# ECO's clock branch buffers and their nets had in run top-route-03, so
+# such a net is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "final: net $name renamed ${name}_net, a cell has its name"
+  }
+}
 set corners {SS FF}
 read_corner_views $corners
 set ::clock_tree_built 1
