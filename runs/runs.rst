@@ -135,3 +135,12 @@ them has run. Areas are die areas.
      - 0 router violations; 2,039 sign-off M4.W.3 markers
      - 111,686
      - ``top-route-03.rst``
+   * - top-route-03, final stage again
+     - unique net names, top sign-off repeated
+     - -12.3 (func, SS); -47.7 (capture output)
+     - -324.8
+     - -83.5 (FF, port inputs)
+     - 0
+     - 0 router violations; 2,039 sign-off M4.W.3 markers
+     - 111,686
+     - ``top-route-03.rst``

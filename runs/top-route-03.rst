@@ -188,6 +188,52 @@ windows that it drew. The partition's own sampled run (part-route-05)
 passed, so its windows may have missed the same shapes. Not traced in
 this run.
 
-Next: the structural edits go ahead of detailed routing (route stage), so
-that the ECO's sessions read every net with its wire and make only local
-repairs, and the branch buffer's net gets a name of its own.
+Final stage again, with unique names
+------------------------------------
+
+The final stage now renames a net that has a cell's name (the two branch
+nets here), and ``signoff run signoff/bcjr_top.toml`` was run again on its
+output (``build/signoff/bcjr_top_final``), with the pending rows of the
+make run above. Equivalence, the RTL check, parasitics, power and IR now
+pass. Timing moved by a few ps, since the branch nets now have their
+parasitics: hold -83.5 ps (FF), setup -12.3 ps (SS), port skew 99 ps.
+Checks that had not run before found these misses:
+
+::
+
+    fail final/test=shift_clock: fails from seed1, seed2, seed3, ones: BENCH FAIL shift_clock: core cycle 340, 459000 ps: hreadyout low or hresp high with no transfer
+    fail constant_output: 23 constant outputs not listed under [[allow]] what = "constant_output": ahb_hrdata[10], ahb_hrdata[11], ...
+    fail unread_input: 31 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[10], ahb_haddr[11], ahb_haddr[6], ...
+    fail unlisted/func: 222 crossings with no [[crossing]] entry: acknowledge (clk_core) to u_regfile.u_sync_acknowledge.meta (clk_fabric), ...
+    fail unlisted/capture: 479 crossings with no [[crossing]] entry
+
+Functional drop: VDD 0.46%, VSS 0.40% at 9.1 mW (TT), but only the top's
+own cells count, since the partition's abstract gives no power and the
+configuration states none for it (``power.macro_mw``); the six partitions
+draw about 270 mW through the same grid. The run also failed ``levels``:
+the changed final stage had written the partition's GDS again after the
+partition's own run, so the partition's run was repeated afterwards.
+
+The gate simulation of the routed top had never run before, so it is not
+known whether the ECO brought the shift_clock failure; the other 23 runs
+pass. The structure and crossing lists of the top's configuration have
+not been written yet.
+
+The DRC markers were traced to the partition: each marker pair lies on
+the M4 landing (216 x 96 nm) of an M4-M5 via of an SRAM grid, for example
+the via at x = 105.576 um in partition 0, which sits at (2.16, 8.64) in the
+top. The partition's own sampled DRC run did not draw those windows.
+
+Next
+----
+
+- Move the structural edits (decode gate copy, select inverters, port strip
+  clock branch, shift balance) ahead of detailed routing, so that the
+  ECO's sessions read every net with its wire and make only local repairs.
+- Give the branch buffer's net a name of its own at its source.
+- Change the SRAM grid's M4-M5 vias so that their M4 landing is not an
+  even multiple of the minimum width.
+- Write the top's [[crossing]] and [[allow]] lists, and trace the
+  shift_clock gate simulation failure and the flat timing misses.
+- State the partition's power to the top's configuration, so that the
+  top's functional drop counts it.
