@@ -212,7 +212,7 @@ own cells count, since the partition's abstract gives no power and the
 configuration states none for it (``power.macro_mw``); the six partitions
 draw about 270 mW through the same grid. The run also failed ``levels``:
 the changed final stage had written the partition's GDS again after the
-partition's own run, so the partition's run was repeated afterwards.
+partition's own run, so the partition's run was repeated afterwards (SIGNOFF PASS, 28 passed).
 
 The gate simulation of the routed top had never run before, so it is not
 known whether the ECO brought the shift_clock failure; the other 23 runs
