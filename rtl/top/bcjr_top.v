@@ -361,9 +361,7 @@ module bcjr_top (
     .cfg_scale  (cfg_scale),
     .cfg_taps   (cfg_taps),
     .stat_idle  (part_idle[0]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .stat_error (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .stat_error (part_error[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[26:0]),
@@ -386,9 +384,7 @@ module bcjr_top (
     .cfg_scale  (cfg_scale),
     .cfg_taps   (cfg_taps),
     .stat_idle  (part_idle[1]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .stat_error (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .stat_error (part_error[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[53:27]),
@@ -411,9 +407,7 @@ module bcjr_top (
     .cfg_scale  (cfg_scale),
     .cfg_taps   (cfg_taps),
     .stat_idle  (part_idle[2]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .stat_error (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .stat_error (part_error[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[80:54]),
@@ -436,9 +430,7 @@ module bcjr_top (
     .cfg_scale  (cfg_scale),
     .cfg_taps   (cfg_taps),
     .stat_idle  (part_idle[3]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .stat_error (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .stat_error (part_error[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[107:81]),
@@ -461,9 +453,7 @@ module bcjr_top (
     .cfg_scale  (cfg_scale),
     .cfg_taps   (cfg_taps),
     .stat_idle  (part_idle[4]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .stat_error (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .stat_error (part_error[4]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[134:108]),
@@ -486,9 +476,7 @@ module bcjr_top (
     .cfg_scale  (cfg_scale),
     .cfg_taps   (cfg_taps),
     .stat_idle  (part_idle[5]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .stat_error (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .stat_error (part_error[5]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[161:135]),
