@@ -32,6 +32,11 @@ signoff-verdicts: top-final $(addprefix verdict-,$(SIGNOFF_CHECKS))
 $(addprefix verdict-,$(PART_CHECKS)): part-final
 $(addprefix verdict-,$(TOP_CHECKS)): part-final top-final
 
+# The top's run counts each partition copy with the power of the
+# partition's own run, and its levels check needs that run to have judged
+# the GDS that the top merges, so the partition's run comes first.
+verdict-signoff-top: verdict-signoff-part
+
 verdict-signoff-part:
 	flow/run_check signoff-part signoff run signoff/bcjr_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_part
 

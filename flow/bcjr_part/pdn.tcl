@@ -37,3 +37,25 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# SRAM pin landings
+# The M4 landing of each M4-M5 via takes the height of the SRAM's 96 nm pin
+# bar, an even multiple of the 24 nm minimum width, which M4.W.3 forbids. The
+# macros' layout is empty, so the landing is the only M4 drawn there: grow it
+# to 120 nm, which the macro's M4 obstruction still covers.
+set min_width [ord::microns_to_dbu 0.024]
+foreach via [[ord::get_db_block] getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  if {[[$params getBottomLayer] getName] ne "M4"} {
+    continue
+  }
+  set rows [$params getNumCutRows]
+  set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] + 2 * [$params getYBottomEnclosure]}]
+  if {$height % (2 * $min_width) == 0} {
+    $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] + $min_width / 2}]
+    $via setViaParams $params
+  }
+}
