@@ -77,12 +77,14 @@ if {[file exists $hook]} {
 # repair
 # Sign-off reads the same extraction, but the whole database is routed
 # again after the ECO, so hold keeps 6 ps of margin and slew and
-# capacitance 20% for wires that come out longer the second time.
+# capacitance 20% for wires that come out longer the second time. Setup
+# keeps 15 ps, since the new route moved it by about 20 ps.
 set hold_margin 6
+set setup_margin 15
 set electrical_margin 20
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 if {$mode ne "shift"} {
-  repair_timing -setup -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 set hold_repair ok
 if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
