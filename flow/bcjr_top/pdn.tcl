@@ -6,17 +6,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap sizes
-# At about 1.4 W/mm2 and 0.7 V the block draws 2.0 uA/um2. Each rail has one
-# bump per 5,000 um2, so a bump carries about 10 mA. M8 and M9 count 0.40 ohm
-# a square at sign-off, and straps of 1.6 um every 10 um for each net make
-# a mesh of 0.40 x 10 / 1.6 = 2.5 ohm a square in each direction. A bump
-# that feeds over its 16 um pad a cell of 40 um radius then drops about
-#   10 mA x 2.5 / (2 pi) x (ln(40 / 8) - 1/2) = 4.4 mV
-# or 0.6% of the supply. That leaves most of the top's 2.0% for M7 and the
+# At the workload each partition draws 44.85 mW on 14,030 um2, 3.2 W/mm2,
+# so over a partition a rail carries 4.6 uA/um2 at 0.7 V and a bump that
+# feeds 5,000 um2 about 23 mA. M8 and M9 count 0.40 ohm a square at
+# sign-off. A strap may be 2 um wide at most (M8.W.5), and straps of 1 um
+# or more stand 1 um apart (M8.S.8), so straps of 2 um every 6 um for each
+# net make a mesh of 0.40 x 6 / 2 = 1.2 ohm a square in each direction. A
+# bump that feeds over its 16 um pad a cell of 40 um radius then drops
+# about
+#   23 mA x 1.2 / (2 pi) x (ln(40 / 8) - 1/2) = 4.9 mV
+# or 0.7% of the supply, where straps of 1.6 um every 10 um (2.5 ohm a
+# square) dropped 10 mV. That leaves most of the top's 2.0% for M7 and the
 # vias down to the partitions' M6 pins and the top's own M5 and M6 straps.
 # M7 straps of 0.544 um every 10.24 um cross the partitions' M6 pins, which
-# repeat every 5.4 um, so every partition takes current at about 1,600
-# crossings for each net.
+# repeat every 5.4 um, so every partition takes current at about 250
+# crossings for each net, 0.25 mA each through 28 cuts of V6.
 
 # top grid
 # The M5 and M6 straps and the rails stop at the partitions' halo, while M7,
@@ -27,8 +31,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.576 -pitch 10.24 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
