@@ -1,6 +1,7 @@
 # bcjr_part drop run settings
 
 set limits_file signoff/bcjr_part.limits.toml
+set judged_modes {shift}
 set activity_clocks {shift clk func clk}
 set quiet_ports {}
 

@@ -1,6 +1,7 @@
-# Static IR drop in shift at both levels, with the functional figures of the
-# same run beside it, and each check on a planted fault. A level reads its
-# database and SPEF from IR_ODB and IR_SPEF. A missing file fails.
+# Static IR drop of both levels, judged in shift at both and in func at the
+# top, with the partition's functional figures beside it, and each check on
+# a planted fault. A level reads its database and SPEF from IR_ODB and
+# IR_SPEF. A missing file fails.
 IR_WORK := $(BUILD)/ir_work
 IR_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 IR_PART_ODB ?= $(BUILD)/bcjr_part/6_final.odb
@@ -27,29 +28,29 @@ define ir_check
 	-$(call ir_run,$(1),shift,$(2),$(3),ir_shift_fault_sources,FAULT=sources $(4))
 	@report=$(IR_WORK)/$(1)/ir_shift_fault_sources.rpt; \
 	if grep -q '^fault' $$report && grep -q '^IR SHIFT $(1) FAIL: .*[0-9]%' $$report; then \
-	  echo "check-ir-shift: planted fault sources found: $$(tail -1 $$report)"; \
+	  echo "check-ir: planted fault sources found: $$(tail -1 $$report)"; \
 	else \
-	  echo "check-ir-shift: the planted fault sources was not found, see $$report"; exit 1; \
+	  echo "check-ir: the planted fault sources was not found, see $$report"; exit 1; \
 	fi
 	@report=$(IR_WORK)/$(1)/ir_shift.rpt; \
 	test -f $$report || { echo "IR SHIFT $(1) FAIL: the run left no report, see $(IR_WORK)/$(1)/ir_shift.log"; exit 1; }; \
 	cat $$report; grep -q '^IR SHIFT $(1) PASS' $$report
 endef
 
-.PHONY: check-ir-shift-part check-ir-shift-top
+.PHONY: check-ir-part check-ir-top
 
-check-ir-shift-part: IR_ODB ?= $(IR_PART_ODB)
-check-ir-shift-part: IR_SPEF ?= $(IR_PART_SPEF)
-check-ir-shift-part:
+check-ir-part: IR_ODB ?= $(IR_PART_ODB)
+check-ir-part: IR_SPEF ?= $(IR_PART_SPEF)
+check-ir-part:
 	$(call ir_inputs,bcjr_part,$(IR_ODB),$(IR_SPEF))
 	$(call ir_check,bcjr_part,$(IR_ODB),$(IR_SPEF),)
 
 # The top counts each partition at the power of the partition's own run in
 # the same mode, which is redone when it is missing or older than the
 # partition's database.
-check-ir-shift-top: IR_ODB ?= $(BUILD)/bcjr_top/6_final.odb
-check-ir-shift-top: IR_SPEF ?= $(BUILD)/bcjr_top/6_final.spef
-check-ir-shift-top:
+check-ir-top: IR_ODB ?= $(BUILD)/bcjr_top/6_final.odb
+check-ir-top: IR_SPEF ?= $(BUILD)/bcjr_top/6_final.spef
+check-ir-top:
 	$(call ir_inputs,bcjr_top,$(IR_ODB),$(IR_SPEF))
 	@for mode in func shift; do \
 	  report=$(IR_WORK)/bcjr_part/ir_$$mode.rpt; \
@@ -59,7 +60,7 @@ check-ir-shift-top:
 	done
 	$(call ir_check,bcjr_top,$(IR_ODB),$(IR_SPEF),BLOCK_REPORTS=$(IR_WORK))
 
-# The partition's power for the top. Its verdict belongs to check-ir-shift-part.
+# The partition's power for the top. Its verdict belongs to check-ir-part.
 .PHONY: ir-part-func ir-part-shift
 ir-part-func ir-part-shift: ir-part-%:
 	-$(call ir_run,bcjr_part,$*,$(IR_PART_ODB),$(IR_PART_SPEF),ir_$*,)

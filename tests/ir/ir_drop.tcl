@@ -163,9 +163,112 @@ dict for {master text} $override_notes {
 set total [lindex [sta::design_power $scene] 3]
 dict for {name watts} $overrides {
   set total [expr {$total - [lindex [sta::instance_power [get_cells $name] $scene] 3] + $watts}]
-  set_pdnsim_inst_power -inst $name -power $watts
 }
 note power_mw [format "%.2f" [expr {$total * 1e3}]]
+
+# partition current
+# The solver ties a hardened block's current to the centre of each of its
+# pin shapes, so a partition's whole current would enter the top's grid
+# along the middle column of its M6 straps (33.9 mV on the floorplan grid
+# of top-route-03, against 14.6 mV with the current spread). The
+# partition's cells tap its straps evenly, so each partition is taken off
+# the supply nets here and replaced by sinks, one on the M6 landing of
+# every top via onto its pins, each with an equal share of its power. The
+# partition's own drop below its pins is judged in its own run.
+proc via_landings {net_name} {
+  set block [ord::get_db_block]
+  set landings {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "M6"} {
+          lappend landings [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+        }
+      }
+    }
+  }
+  return $landings
+}
+
+set spread {}
+dict for {name watts} $overrides {
+  if {[info exists blocks] && [[[$block findInst $name] getMaster] getName] in $blocks} {
+    dict set spread $name $watts
+  } else {
+    set_pdnsim_inst_power -inst $name -power $watts
+  }
+}
+if {[dict size $spread]} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set landings {}
+  foreach net_name {VDD VSS} {
+    dict set landings $net_name [via_landings $net_name]
+    if {![llength [dict get $landings $net_name]]} {
+      give_up "no via lands on M6 of $net_name"
+    }
+  }
+
+  # Each sink is a cell of the landing's size with one supply pin, read
+  # from a LEF and a Liberty view written here.
+  set lef [open [file rootname $report].sinks.lef w]
+  set lib [open [file rootname $report].sinks.lib w]
+  puts $lef "VERSION 5.8 ;\nUNITS\n  DATABASE MICRONS [expr {int($dbu)}] ;\nEND UNITS\n"
+  puts $lib "library(ir_sinks) {\n  voltage_map(VDD, $supply);\n  voltage_map(VSS, 0.0);"
+  foreach net_name {VDD VSS} {
+    lassign [lindex [dict get $landings $net_name] 0] x1 y1 x2 y2
+    set width [expr {($x2 - $x1) / $dbu}]
+    set height [expr {($y2 - $y1) / $dbu}]
+    set use [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+    set pg_type [expr {$net_name eq "VDD" ? "primary_power" : "primary_ground"}]
+    puts $lef "MACRO ${net_name}_SINK\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE $width BY $height ;"
+    puts $lef "  PIN $net_name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;\n        RECT 0 0 $width $height ;\n    END\n  END $net_name\nEND ${net_name}_SINK\n"
+    puts $lib "  cell(${net_name}_SINK) {\n    area : 0;\n    pg_pin($net_name) {\n      voltage_name : $net_name;\n      pg_type : $pg_type;\n    }\n  }"
+  }
+  puts $lef "END LIBRARY"
+  puts $lib "}"
+  close $lef
+  close $lib
+  read_lef [file rootname $report].sinks.lef
+  read_liberty [file rootname $report].sinks.lib
+
+  set counts {}
+  dict for {name watts} $spread {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+      set master [[ord::get_db] findMaster ${net_name}_SINK]
+      set mine {}
+      foreach landing [dict get $landings $net_name] {
+        lassign $landing x1 y1 x2 y2
+        if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
+          lappend mine $landing
+        }
+      }
+      if {![llength $mine]} {
+        give_up "no via lands on $name's $net_name pins"
+      }
+      set index 0
+      foreach landing $mine {
+        set sink [odb::dbInst_create $block $master sink_${net_name}_${name}_$index]
+        $sink setLocation [lindex $landing 0] [lindex $landing 1]
+        $sink setPlacementStatus FIRM
+        [$sink findITerm $net_name] connect [$block findNet $net_name]
+        set_pdnsim_inst_power -inst [$sink getName] -power [expr {$watts / [llength $mine]}]
+        incr index
+      }
+      [$inst findITerm $net_name] disconnect
+      dict lappend counts $net_name [llength $mine]
+    }
+  }
+  dict for {net_name values} $counts {
+    note sinks "$net_name: [tcl::mathop::+ {*}$values] sinks on [dict size $spread] partitions, [tcl::mathfunc::min {*}$values] to [tcl::mathfunc::max {*}$values] each"
+  }
+}
 
 # sources
 # pins: the net's block pins. bumps: each feed point of the sign-off table
@@ -307,10 +410,13 @@ foreach net_name {VDD VSS} {
 note limit [format "%.2f%% (%.2f mV) on each rail" $limit_pct [expr {$limit_pct / 100.0 * $supply * 1e3}]]
 
 # verdict
-# Only shift is judged here. Sign-off judges the functional drop on the
-# workload, so this run's vectorless func figures are for comparison.
+# Sign-off judges the partition's functional drop on the workload. At the
+# top its solver takes each partition's current at the centres of the
+# partition's pin shapes, so there this run's functional figure, vectorless
+# and with every partition at the power of its own vectorless run, is judged
+# in its place. Elsewhere the functional figures are for comparison.
 set figures [format "VDD %.3f%%, VSS %.3f%%, %.2f mW" [dict get $drops VDD] [dict get $drops VSS] [expr {$total * 1e3}]]
-if {$mode ne "shift"} {
+if {$mode ni $judged_modes} {
   write_report "$title (comparison, not judged): $figures"
   exit 0
 }
