@@ -3,8 +3,11 @@
 FLAT_WORK := $(BUILD)/flat_work
 FLAT_FILES := $(BUILD)/bcjr_top/6_final.v $(BUILD)/bcjr_top/6_final.spef $(BUILD)/bcjr_part/6_final.v $(BUILD)/bcjr_part/6_final.spef
 FLAT_INPUTS := TOP_NETLIST=$(BUILD)/bcjr_top/6_final.v TOP_SPEF=$(BUILD)/bcjr_top/6_final.spef \
-  PART_NETLIST=$(BUILD)/bcjr_part/6_final.v PART_SPEF=$(BUILD)/bcjr_part/6_final.spef THREADS=$(THREADS)
+  PART_NETLIST=$(BUILD)/bcjr_part/6_final.v PART_SPEF=$(BUILD)/bcjr_part/6_final.spef THREADS=$(THREADS) \
+  SESSION_THREADS=$(FLAT_SESSION_THREADS)
 FLAT_FAULT := $(FLAT_WORK)/fault
+FLAT_SESSION_THREADS ?= 4
+FLAT_EXCERPT ?= runs/flat_timing.txt
 
 .PHONY: check-flat-timing
 
@@ -22,4 +25,5 @@ check-flat-timing:
 	else \
 	  echo "check-flat-timing: the planted fault was not found, see $(FLAT_FAULT)/run.log"; grep '^FAIL' $(FLAT_FAULT)/run.log; exit 1; \
 	fi
-	$(FLAT_INPUTS) PART_VIEWS=$(BUILD)/bcjr_part/views tests/flat/run_flat.sh $(FLAT_WORK)/routed "func shift capture" "SS FF"
+	$(FLAT_INPUTS) PART_VIEWS=$(BUILD)/bcjr_part/views EXCERPT=$(FLAT_EXCERPT) \
+	  tests/flat/run_flat.sh $(FLAT_WORK)/routed "func shift capture" "SS FF"

@@ -37,7 +37,29 @@ foreach level {bcjr_top bcjr_part} {
 }
 source flow/scripts/platform.tcl
 suppress_msg 1212
+# The kit's clock gate gives its falling edge a second arc under
+# ENA + !ENA*SE. With scan_en holding SE high in shift that condition is a
+# constant one, and OpenSTA then drops the gate's unconditioned arc, the
+# only one that carries the rising edge, so every register behind a gate
+# went unclocked. The condition is removed from a copy of each sequential
+# library, as the sign-off command does.
+set gate_condition {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+file mkdir $reports/liberty
 foreach file [concat [cell_liberty $corner [lsort -unique $vts]] [macro_liberty [lsort -unique $sram_macros]]] {
+  if {[string match *_SEQ_* [file tail $file]]} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set gates [regexp -all {cell \(ICG} $text]
+    set arcs [regsub -all $gate_condition $text {\1} text]
+    if {$arcs != $gates} {
+      error "[file tail $file]: $arcs clock gate arcs changed for $gates clock gates"
+    }
+    set file $reports/liberty/[file tail $file]
+    set handle [open $file w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_liberty $file
 }
 
@@ -160,7 +182,10 @@ foreach query $queries {
   }]
 }
 sta::redirect_string_begin
-set sdc_failed [catch {read_sdc $::env(SDC_DIR)/$mode.sdc} sdc_error]
+set sdc_failed [catch {
+  read_sdc $::env(SDC_DIR)/$mode.sdc
+  read_sdc tests/flat/flat.sdc
+} sdc_error]
 set sdc_log [sta::redirect_string_end]
 foreach query $queries {
   rename ::$query {}
@@ -186,6 +211,37 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
 if {![check_setup -verbose -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks > $reports/check_setup.rpt]} {
   fail "constraints: check_setup reports unclocked, unconstrained or looping paths, see $reports/check_setup.rpt"
 }
+set handle [open $reports/check_setup.rpt]
+set check_log [read $handle]
+close $handle
+set unconstrained 0
+regexp {There (?:is|are) (\d+) unconstrained endpoint} $check_log -> unconstrained
+
+# registers without their launching edge
+# check_setup takes a register as clocked once its clock pin lies in a clock
+# network, whatever edges arrive there. Each register must also get the edge
+# that it launches on, or none of its paths is timed.
+set no_launch {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} continue
+  set found 0
+  set paths [$vertex path_iterator $edge max]
+  while {!$found && [$paths has_next]} {
+    set found [regexp {\(clock (?:prop|ideal)\)} [[$paths next] tag]]
+  }
+  $paths finish
+  if {!$found} {
+    lappend no_launch [get_full_name $pin]
+  }
+}
+set handle [open $reports/no_launch_edge.rpt w]
+puts $handle [join $no_launch \n]
+close $handle
+if {[llength $no_launch]} {
+  fail "constraints: [llength $no_launch] registers get no clock edge that launches them, first [lindex $no_launch 0]"
+}
 
 # whole design
 set summary [open $reports/summary.txt w]
@@ -206,6 +262,8 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $name ,] clock pin
   puts $summary "port delays of $clock count from $pin"
 }
+puts $summary "endpoints: $unconstrained unconstrained, [llength $no_launch] registers without a launching clock edge,\
+  [llength $held_scan_inputs] scan inputs held by scan_en low"
 puts $summary ""
 puts $summary [format "%-24s %9s %11s %6s %9s %11s %6s" paths setup TNS count hold THS count]
 

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Usage: tests/flat/run_flat.sh OUT "MODES" "CORNERS"
 # with TOP_NETLIST, TOP_SPEF, PART_NETLIST and PART_SPEF set, and optionally
-# PART5_SPEF, PART_VIEWS, SDC_DIR and THREADS.
+# PART5_SPEF, PART_VIEWS, SDC_DIR, THREADS, SESSION_THREADS and EXCERPT.
 set -uo pipefail
 out=$1
 modes=$2
@@ -44,9 +44,10 @@ for level in top part; do
 done
 
 # sessions
-# Four threads a session, and as many sessions at once as THREADS allows,
-# at most four. A flat session of the whole block takes about 4 GB.
-session_threads=4
+# Four threads a session unless SESSION_THREADS says otherwise, and as many
+# sessions at once as THREADS allows, at most four. A flat session of the
+# whole block takes about 4 GB.
+session_threads=${SESSION_THREADS:-4}
 parallel=$(( ${THREADS:-8} / session_threads ))
 (( parallel < 1 )) && parallel=1
 (( parallel > 4 )) && parallel=4
@@ -84,7 +85,8 @@ wait
 # timeout or a missing verdict fails.
 failed=0
 results=$out/results.txt
-printf "%-8s %-3s %9s %11s %6s %9s %11s %6s %7s %6s  %s\n" mode corner setup TNS count hold THS count seconds GB verdict > "$results"
+printf "%-8s %-3s %9s %11s %6s %9s %11s %6s %13s %7s %6s  %s\n" mode corner setup TNS count hold THS count unconstrained \
+  seconds GB verdict > "$results"
 for mode in $modes; do
   for corner in $corners; do
     dir=$out/$mode/$corner
@@ -99,11 +101,16 @@ for mode in $modes; do
     [[ $verdict == PASS ]] || failed=1
     read -r seconds kilobytes < <(tail -1 "$dir/resources.txt")
     figures=$(grep -m1 '^all ' "$dir/summary.txt" 2>/dev/null | awk '{print $2, $3, $4, $5, $6, $7}')
-    printf "%-8s %-3s %9s %11s %6s %9s %11s %6s %7s %6s  %s\n" "$mode" "$corner" ${figures:-- - - - - -} \
+    # unconstrained endpoints and registers without their launching edge
+    untimed=$(awk '/^endpoints: / {print $2 + $4}' "$dir/summary.txt" 2>/dev/null)
+    printf "%-8s %-3s %9s %11s %6s %9s %11s %6s %13s %7s %6s  %s\n" "$mode" "$corner" ${figures:-- - - - - -} "${untimed:--}" \
       "${seconds:--}" "$(awk -v k="${kilobytes:-0}" 'BEGIN {printf "%.1f", k / 1048576}')" $verdict >> "$results"
   done
 done
 cat "$results"
+
+# report excerpt
+tests/flat/write_excerpt.sh "$out" "$modes" "$corners" "${EXCERPT:-$out/excerpt.txt}" || failed=1
 
 if [[ -n ${PART_VIEWS:-} ]]; then
   for mode in $modes; do
