@@ -114,19 +114,34 @@ Testbench runs
      - both resets together from a state reached by random traffic
    * - ``ahb``
      - every register, byte-lane writes, unmapped addresses, commit while
-       pending
+       pending; ``STATUS.overflow`` reads 0 after reset and after a write
+       of 1
    * - ``extremes``
      - clipped branch metrics and wrapping state metrics
    * - ``shift_clock``
      - ``scan_phase`` in shift: 1.25 ns pulses every 5 ns, the first with
        the first rising edge of ``scan_clk`` after ``scan_en`` rises; no
-       functional transfer in shift; a frame checked after returning to
-       func (reviews R5 and R6 at the ports)
+       functional transfer in shift; after returning to func, the AHB
+       response stage settles as below, a transfer whose address phase
+       meets the second ``clk_fabric`` edge gets the ERROR response of the
+       fabric reset, and a frame is checked (reviews R5 and R6 at the
+       ports)
 
 Every run checks in every cycle that no sample or LLR handshake completes
 while ``rst_core_n`` or its synchronized release is low, and that no AHB
 transfer addressed to the block gets OKAY while the fabric side is in
-reset.
+reset. With no transfer in progress ``ahb_hreadyout`` must be 1 and
+``ahb_hresp`` 0, except while the response stage settles. That stage has
+no reset and shift loads it, so after power-up and after shift the
+outputs sampled at the first rising edge of ``clk_fabric`` are not
+judged, ``ahb_hreadyout`` must be 1 at the second edge, and the idle
+response is required from the third edge on.
+
+Every run reads ``STATUS.overflow`` as 0 after each fabric reset, power-up
+included, and at its end, and ``core_reset`` also reads it after its core
+resets. Only a fault in the top's credit count can set the flag, and the
+testbench drives the ports alone, so it never checks the flag set or its
+clearing by a core reset.
 
 Own checks
 ----------
