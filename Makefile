@@ -70,10 +70,10 @@ ci-early: part-place part-views top-synth
 	signoff run signoff/bcjr_part.toml --early $(BUILD)/bcjr_part/3_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
-ci-checks: check-depth check-xprop check-crossing check-states8
+ci-checks: check-depth check-xprop check-crossing check-states8 check-overflow
 
 # Own Icarus checks: sample path depth and four-state reset
-.PHONY: check-depth check-xprop check-crossing check-states8
+.PHONY: check-depth check-xprop check-crossing check-states8 check-overflow
 check-depth:
 	tests/icarus_check.sh depth tests/depth/depth_tb.v depth_tb tests/depth/extra_stage.patch DEPTH
 
@@ -85,3 +85,6 @@ check-crossing:
 
 check-states8:
 	tests/icarus_check.sh states8 tests/states8/states8_tb.v states8_tb tests/states8/llr_bit.patch STATES8
+
+check-overflow:
+	tests/icarus_check.sh overflow tests/overflow/overflow_tb.v overflow_tb tests/overflow/open_error.patch OVERFLOW

@@ -366,6 +366,14 @@ first edge after the synchronizer releases: an AHB transfer two
 ``clk_fabric`` edges after ``rst_fabric_n`` rises gets OKAY, and
 ``smp_ready`` rises once the configuration has been reloaded.
 
+The AHB response stage has no reset and can hold any value after power-up
+or shift. With no transfer addressed to the block, ``ahb_hreadyout`` is 1
+from the first rising edge of ``clk_fabric`` and ``ahb_hresp`` is 0 from
+the second, whatever either reset does. A transfer may start at the second
+edge. The stage's first flop holds ``ahb_hreadyout`` low for the first
+cycle of an ERROR response and its second flop holds ``ahb_hresp`` high for
+the second cycle.
+
 Partition ports
 ---------------
 

@@ -549,8 +549,14 @@ While the core is in reset ``smp_ready`` and ``llr_valid`` are low, gated
 by the synchronizer's output so that they fall as soon as the pin asserts.
 While the fabric side is in reset every AHB transfer addressed to the block
 gets the two-cycle ERROR response. A small response stage without reset
-does this. It is a two-flop pipeline of the bus inputs that settles in two
-cycles of ``clk_fabric``.
+does this. It is a two-flop pipeline of the bus inputs, in which the first
+flop holds ``ahb_hreadyout`` low for the first cycle of the response and
+the second holds ``ahb_hresp`` high for the second. The stage can hold any
+value after power-up or shift. With no transfer addressed to the block the
+first flop loads 0 at the first rising edge of ``clk_fabric`` and passes it
+to the second at the next edge, so ``ahb_hreadyout`` is 1 from the first
+edge and ``ahb_hresp`` is 0 from the second, whatever either reset does. A
+transfer may start at the second edge.
 
 Floorplan
 ---------

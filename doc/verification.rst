@@ -140,8 +140,9 @@ response is required from the third edge on.
 Every run reads ``STATUS.overflow`` as 0 after each fabric reset, power-up
 included, and at its end, and ``core_reset`` also reads it after its core
 resets. Only a fault in the top's credit count can set the flag, and the
-testbench drives the ports alone, so it never checks the flag set or its
-clearing by a core reset.
+testbench drives the ports alone, so it never sees the flag set. The own
+check ``tests/overflow`` forces a partition's queue to overflow and checks
+the flag set, held and cleared by a core reset.
 
 Own checks
 ----------
@@ -166,6 +167,11 @@ Own checks
    * - ``tests/states8``
      - the block with every partition at 8 states against the model's
        8-state case (review R13)
+   * - ``tests/overflow``
+     - a partition's input queue overflowed with the LLR port stalled:
+       ``STATUS.overflow`` reads 0 before, 1 within six reads after, holds
+       through reads and a write of 1, and is cleared by a core reset,
+       after which a frame matches the model
    * - ``tests/scan``
      - a shift simulation through every chain of the stitched netlists,
        entering shift from capture and leaving it again, with the edges of
