@@ -29,6 +29,7 @@ include flow/part.mk
 include flow/top.mk
 include flow/scan.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include tests/ir/ir.mk tests/layout/layout.mk tests/flat/flat.mk
 
 # Floorplan and scan targets of a placed level, and the same check on

@@ -1,0 +1,502 @@
+siena-bcjr integration notes
+============================
+
+siena-bcjr is delivered as one hard block, ``bcjr_top``, which holds six
+copies of the hardened partition ``bcjr_part``. The partitions are merged
+into the top's GDS and netlists, so an integrator places ``bcjr_top``
+alone. The partition's own views are delivered as well, because the top's
+timing views and netlist refer to it.
+
+The block is not signed off. Every figure in these notes comes from the
+databases of run top-route-03 (the top) and part-route-05 (the partition),
+and the figures will be updated with the run that signs the block off.
+What is still open is listed under Known limitations.
+
+Outline and pins
+----------------
+
+``bcjr_top`` is a rectangle of 522.288 x 213.840 um with its origin at
+the lower left corner. Signal pins sit on the south and west edges only.
+The supplies are 53 vertical M9 straps of each net over the whole height,
+on which the bumps stand (section Power).
+
+.. list-table:: South edge, west to east (turbo controller's pin order)
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - x (um)
+   * - ``smp_valid``
+     - M5
+     - 180.396
+   * - ``smp_ready``
+     - M5
+     - 181.260
+   * - ``smp_data[0]`` to ``smp_data[127]``
+     - M5
+     - 182.076 to 287.244
+   * - ``llr_ready``
+     - M5
+     - 288.060
+   * - ``llr_valid``
+     - M5
+     - 288.876
+   * - ``llr_data[0]`` to ``llr_data[63]``
+     - M5
+     - 289.692 to 341.868
+
+The south pins lie under the middle partition of the south row, in the
+order that the siena-bcjr interface gives (section South pin order), so
+the turbo controller's pins can abut them without crossing.
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+
+   * - pins
+     - layers
+     - y (um)
+   * - ``scan_in[175:0]``, ``scan_out[175:0]``
+     - M4 and M6
+     - 94.092 to 114.156
+   * - ``scan_phase``, ``test_mode``, ``scan_en``
+     - M4
+     - 114.204 to 115.164
+   * - ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``scan_clk``,
+       ``clk_core``
+     - M4
+     - 115.212 to 115.404
+   * - ``ahb_*`` (86 pins)
+     - M4
+     - 116.892 to 126.204
+
+The west pins face the west end of the spine, where the register file,
+the reset synchronizers and the test clock unit sit. The exact place of
+every pin is in the abstract (``bcjr_top.lef``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - ``clk_core``
+     - pin ``clk_core``
+     - 1.111 ns
+     - asynchronous to ``clk_fabric`` and ``scan_clk``
+   * - ``clk_fabric``
+     - pin ``clk_fabric``
+     - 2.0 ns
+     - asynchronous to ``clk_core``
+   * - ``scan_clk``
+     - pin ``scan_clk``
+     - 2.5 ns
+     - runs in shift only
+   * - ``shift_clk_a``, ``_b``, ``_c``
+     - decoded from ``scan_clk`` inside the block
+     - 5.0 ns, high for 1.25 ns
+     - rise 0, 1.25 and 2.5 ns after a rising edge of ``scan_clk``
+   * - ``shift_clk_phase``
+     - pin ``scan_phase``, a copy of ``shift_clk_a``
+     - 5.0 ns
+     - output, shift only
+
+Every clock is defined in every mode. The ones that do not run in a mode
+are stopped at the clock root muxes by case analysis on ``test_mode`` and
+``scan_en``.
+
+The insertion delay from each clock pin to the registers is given below
+as the hand-off timing models state it (``min_clock_tree_path`` and
+``max_clock_tree_path``, without derates). The partition's ``clk`` pin
+is reached from ``clk_core`` after about 380 to 389 ps at SS, and the
+partition adds its own delay from that pin.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+
+   * - pin
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` (top registers)
+     - 552 to 738
+     - 423 to 577
+     - 350 to 485
+   * - ``clk_fabric``
+     - 123 to 145
+     - 92 to 111
+     - 75 to 92
+   * - ``scan_clk`` (shift clock counter)
+     - 52 to 73
+     - 41 to 54
+     - 35 to 43
+   * - ``clk`` of ``bcjr_part``
+     - 179 to 248
+     - 133 to 188
+     - 107 to 154
+
+In shift the mean register arrival of the three groups is 680 ps (A),
+783 ps (B) and 823 ps (C) at SS, measured by sign-off.
+
+The port budgets in the constraints count from the clock edge at one
+reference register near the mean arrival of each clock (for ``clk_core``
+a collector register, 645 ps after the pin at SS). An integrator who
+times the block from its pins must add that latency to the budgets.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released
+through a two-flop synchronizer on their own clock. Both clocks must run
+during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - Clears the port strip, the distributor, the collector and every
+       partition, and drops all data in flight. ``smp_ready`` and
+       ``llr_valid`` fall as soon as the pin falls. The register file
+       keeps its values, and the core fetches the committed configuration
+       again before ``smp_ready`` rises.
+   * - ``rst_fabric_n``
+     - 16 ``clk_fabric`` cycles
+     - Returns the register file to its reset values and commits them.
+       The core and its traffic go on. An AHB transfer during the reset
+       gets the two-cycle ERROR response.
+
+An AHB transfer two ``clk_fabric`` edges after ``rst_fabric_n`` rises gets
+OKAY. In shift the tester holds both resets high.
+
+Test
+----
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_core``, ``clk_fabric``
+   * - shift
+     - 1
+     - 1
+     - ``shift_clk_a``, ``_b``, ``_c`` from ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - ``clk_core``, ``clk_fabric``
+
+``test_mode`` also bypasses the reset synchronizers from the reset pins,
+so in capture a reset pin reaches the logic directly.
+
+The chains shift in three clock groups whose edges are 1.25 ns apart, to
+spread the shift current. A shift proceeds as follows:
+
+1. With ``test_mode`` high and every clock low, ``scan_en`` is raised.
+2. ``scan_clk`` runs at 400 MHz. The first rising edge after ``scan_en``
+   rises starts group A's pulse, then B follows 1.25 ns later and C
+   2.5 ns later, and all three are low from 3.75 to 5.0 ns. Each group
+   shifts once every 5 ns.
+3. ``scan_phase`` carries group A's clock, so the tester has the phase
+   of every group.
+4. Each chain's input is driven and its output strobed against its own
+   group's clock (section Port budgets).
+5. ``scan_en`` is lowered while every shift clock is low, in the last
+   1.25 ns of a 5 ns cycle, and capture follows on ``clk_core`` and
+   ``clk_fabric``.
+
+There are 176 chains. ``scan_in[i]`` feeds the chain that leaves on
+``scan_out[i]``, and no chain crosses a group. Six flops are not on any
+chain: the four reset synchronizer flops and the two flops of the shift
+clock counter.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - ports
+     - group
+     - contents
+     - flops per chain
+   * - 0 to 26
+     - A
+     - partition 0
+     - 202 or 203
+   * - 27 to 53
+     - B
+     - partition 1
+     - 202 or 203
+   * - 54 to 80
+     - C
+     - partition 2
+     - 202 or 203
+   * - 81 to 107
+     - A
+     - partition 3
+     - 202 or 203
+   * - 108 to 134
+     - B
+     - partition 4
+     - 202 or 203
+   * - 135 to 161
+     - C
+     - partition 5
+     - 202 or 203
+   * - 162
+     - A
+     - register file, crossings, resets
+     - 197
+   * - 163 to 165
+     - B
+     - port strip input, distributor
+     - 190 or 191
+   * - 166 to 175
+     - C
+     - collector, port strip output
+     - 194 or 195
+
+A full load therefore takes 203 shift cycles (1.015 us). The groups hold
+11,121 (A), 11,495 (B) and 12,868 (C) flops.
+
+Port budgets
+------------
+
+Input and output delays are given in ps against the clock named, with the
+minimum at 0 in every case. Inputs are driven by ``BUFx4_ASAP7_75t_R``.
+Outputs see 5 fF on ``smp_ready``, ``llr_valid`` and ``llr_data`` and
+10 fF elsewhere.
+
+.. list-table:: func and capture
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``smp_valid``, ``smp_data``, ``llr_ready``
+     - ``clk_core``
+     - 450
+     -
+   * - ``smp_ready``, ``llr_valid``, ``llr_data``
+     - ``clk_core``
+     -
+     - 500
+   * - ``ahb_*`` inputs
+     - ``clk_fabric``
+     - 1,100
+     -
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``clk_fabric``
+     -
+     - 1,000
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - ``clk_core``, ideal edge
+     - 0, with a 1,000 ps bound to any register
+     -
+   * - ``scan_in``, ``scan_out``
+     - none
+     - bounded at 1,000 ps, not strobed
+     - bounded at 1,000 ps, not strobed
+   * - ``scan_phase``
+     - ``shift_clk_a``
+     -
+     - 2,000
+
+.. list-table:: shift
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay
+   * - ``ahb_*``, ``scan_phase``, chains 0 to 26, 81 to 107 and 162
+     - ``shift_clk_a``
+     - 2,000
+   * - ``smp_valid``, ``smp_data``, ``smp_ready``, chains 27 to 53, 108
+       to 134 and 163 to 165
+     - ``shift_clk_b``
+     - 2,000
+   * - ``llr_ready``, ``llr_valid``, ``llr_data``, chains 54 to 80, 135
+       to 161 and 166 to 175
+     - ``shift_clk_c``
+     - 2,000
+
+``test_mode`` and ``scan_en`` are static in every mode and carry no
+budget. The reset pins are not timed to ``smp_ready`` and ``llr_valid``
+in shift, because the tester holds them high.
+
+Power
+-----
+
+The supply is 0.7 V (TT), 0.63 V at SS and 0.77 V at FF. Bumps stand at a
+50 um pitch in four rows, VDD and VSS in a checkerboard, each a 16 um pad
+on the M9 straps of its net, 22 of each net. The sign-off table
+``signoff/bcjr_top.bumps.toml`` gives each bump as eight feed points.
+
+.. list-table:: Bump centres (um)
+   :header-rows: 1
+
+   * - row y
+     - VDD x
+     - VSS x
+   * - 31.92
+     - 14.66, 114.66, 214.66, 314.66, 414.66, 514.66
+     - 59.66, 159.66, 259.66, 359.66, 459.66
+   * - 81.92
+     - 64.66, 164.66, 264.66, 364.66, 464.66
+     - 9.66, 109.66, 209.66, 309.66, 409.66, 509.66
+   * - 131.92
+     - 14.66, 114.66, 214.66, 314.66, 414.66, 514.66
+     - 59.66, 159.66, 259.66, 359.66, 459.66
+   * - 181.92
+     - 64.66, 164.66, 264.66, 364.66, 464.66
+     - 9.66, 109.66, 209.66, 309.66, 409.66, 509.66
+
+.. list-table:: Power and current at TT
+   :header-rows: 1
+
+   * - case
+     - power
+     - current per rail
+     - mean per bump
+   * - workload (func), top cells and six partitions
+     - 278.3 mW
+     - 398 mA
+     - 18.1 mA
+   * - 1.25 times the workload
+     - 347.8 mW
+     - 497 mA
+     - 22.6 mA
+   * - shift, half the flops toggling
+     - 106.3 mW
+     - 152 mA
+     - 6.9 mA
+
+Each partition draws 44.9 mW on the workload and 14.3 mW in shift. The
+SRAMs are counted at 1.2 mW per 128x64 and 0.8 mW per 64x64 on top of
+their Liberty power. The workload figures rest on typical-only SRAM views
+and are estimates.
+
+The static drop limit is 3% per rail at 1.25 times full load, that is
+2.4% at the workload. It is shared as 2.0% for the top's grid and 0.4%
+inside a partition, and the two drops add. The IR reports in
+``runs/ir`` give each level's drop with its map, and the sum.
+
+.. list-table:: Static drop, top and partition added
+   :header-rows: 1
+
+   * - case
+     - rail
+     - top (2.0%)
+     - partition (0.4%)
+     - sum (2.4%)
+   * - workload
+     - VDD
+     - 4.94%
+     - 0.23%
+     - 5.16%
+   * - workload
+     - VSS
+     - 4.97%
+     - 0.20%
+     - 5.18%
+   * - shift
+     - VDD
+     - 1.60%
+     - 0.30%
+     - 1.90%
+   * - shift
+     - VSS
+     - 1.58%
+     - 0.31%
+     - 1.88%
+
+The workload drop of the top is from its sign-off IR check on the
+database of top-route-03 with each partition copy counted at 44.9 mW. The
+shift drops are from the project's own shift check (``make
+check-ir-shift-part`` and ``check-ir-shift-top``).
+
+Hand-off views
+--------------
+
+``make views`` writes every view of both levels into ``build/handoff``
+from the final databases and checks them. ``make ir-reports`` writes the
+IR reports into ``runs/ir``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - read by
+   * - ``bcjr_top.gds``
+     - layout with fillers and taps, the partitions merged
+     - DRC, LVS, the chip's stream-out
+   * - ``bcjr_top.lef``
+     - abstract: pins, obstructions of every used layer, supply pins on M9
+     - chip floorplan and routing
+   * - ``bcjr_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models of the func mode, without derates
+     - chip STA with the block as a cell
+   * - ``bcjr_top.v``
+     - netlist without fill, decap and tap cells
+     - simulation, STA of the block in context, equivalence
+   * - ``bcjr_top_physical.v``
+     - netlist with every cell and the supply connections
+     - LVS, power-grid analysis
+   * - ``bcjr_top.spef``
+     - extracted parasitics of the top
+     - STA in context, at every corner
+   * - ``bcjr_top_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - constraints of each mode
+     - STA in context
+   * - ``bcjr_part.*``
+     - the same views of the partition
+     - STA in context of the top's netlist, which instantiates it
+
+The kit has one extraction rule set, so one SPEF serves every corner. The
+timing models were written without driving cells on the inputs, so that
+the chip's own drivers apply. The constraints are the project's mode files
+with every sourced file written in. The sign-off helper that picks the
+reference register of each clock is replaced by the register it chose on
+the final layout, so the files read without it.
+
+Known limitations
+-----------------
+
+These figures are from run top-route-03 and will be updated.
+
+- Hold fails by up to 83.5 ps at FF, at 130 sample port inputs and one
+  scan link, and by 57.3 ps in shift at four scan links. Setup misses by
+  12.3 ps at SS from ``llr_ready``, and by 47.7 ps from ``rst_core_n`` to
+  ``llr_valid`` in capture.
+- The port strip's input registers are clocked up to 99 ps apart, against
+  55.6 ps.
+- Slews reach 592 ps against 320 ps on the select net of the clock root
+  muxes.
+- The static drop of the top's grid at the workload is 4.94% on VDD and
+  4.97% on VSS, against the top's share of 2.0%, once the six partitions
+  are counted at their own power. The sign-off solver takes each
+  partition's current at the centre of its pin shapes, so the worst point
+  of each rail lies where that current enters the top's grid (``u_part0``
+  and ``u_part5``), and the figure overstates the drop. The project's own
+  check spreads the current over the via landings on the partition's pins,
+  and the next run has stronger M8 and M9 straps.
+- Sign-off DRC finds 2,039 M4.W.3 markers on the M4 landings of the SRAM
+  grids' vias inside the partitions.
+- Gate simulation of the final netlist fails the ``shift_clock`` test
+  (``ahb_hreadyout`` low or ``ahb_hresp`` high with no transfer).
+- Flat timing of the whole block fails setup by 253.5 ps from ``scan_in``
+  into partition 2's first scan flop under the 1 ns bound.
+- The SRAM views are typical only, so every timing and power figure that
+  includes them is an estimate.

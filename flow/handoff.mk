@@ -1,0 +1,89 @@
+# Hand-off views of both levels, their check, and the IR reports
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LEVELS := bcjr_part bcjr_top
+HANDOFF_CORNERS := SS FF TT
+HANDOFF_MODES := func shift capture
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# Views of one level: abstract and netlists, constraints of each mode,
+# timing models of each corner, GDS and parasitics. The top's views also
+# wait for the partition's own views, which its database was built on.
+define handoff_level
+$(1)_HANDOFF_ENV := LEVEL_DIR=flow/$(1) OUT_DIR=$(BUILD)/$(1) THREADS=4 HANDOFF_DIR=$(HANDOFF)/$(1) WORK_DIR=$(HANDOFF_WORK)/$(1) TMPDIR=/tmp
+$(1)_HANDOFF_FINAL := $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(if $(filter bcjr_top,$(1)),$(PART_OUT)/views/final.done)
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/6_final.odb flow/handoff/abstract.tcl
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	$$($(1)_HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl -log $(HANDOFF_WORK)/$(1)/abstract.log > /dev/null
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $$($(1)_HANDOFF_FINAL) flow/handoff/constraints.tcl $(sort $(wildcard constraints/$(1)/*.sdc))
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	$$($(1)_HANDOFF_ENV) MODE=$$* $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl -log $(HANDOFF_WORK)/$(1)/constraints_$$*.log > /dev/null
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_func.sdc $$($(1)_HANDOFF_FINAL) flow/handoff/model.tcl
+	$$($(1)_HANDOFF_ENV) CORNER=$$* $(HANDOFF_OPENROAD) flow/handoff/model.tcl -log $(HANDOFF_WORK)/$(1)/model_$$*.log > /dev/null
+
+# The kit has one extraction rule set, so one SPEF serves every corner.
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.spef
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $$< $$@
+
+# The final stage writes the GDS with fillers and taps, and the top's with
+# the partition's GDS merged into it.
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds flow/handoff/gds.py
+	@mkdir -p $(HANDOFF)/$(1)
+	$(HANDOFF_PYTHON) flow/handoff/gds.py $$< $(1) $(if $(filter bcjr_top,$(1)),bcjr_part)
+	cp $$< $$@
+
+$(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.lef .v _physical.v .spef .gds \
+  $(addsuffix .sdc,$(addprefix _,$(HANDOFF_MODES))) $(addsuffix .lib,$(addprefix _,$(HANDOFF_CORNERS))))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# view check
+# Every view of a level read back and linked, with equal pin lists, then
+# the same check on a copy of the abstract without one pin, which must fail.
+define views_check
+	@mkdir -p $(HANDOFF_WORK)/check
+	LEVEL_DIR=flow/$(1) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK)/check $(HANDOFF_OPENROAD) tests/views/check_views.tcl > $(HANDOFF_WORK)/check/$(1).log 2>&1 \
+	  || { grep '^FAIL\|^VIEW CHECK\|Error' $(HANDOFF_WORK)/check/$(1).log; exit 1; }
+	@grep -v '^\[' $(HANDOFF_WORK)/check/$(1).log
+	@log=$(HANDOFF_WORK)/check/$(1)_fault_pin.log; \
+	LEVEL_DIR=flow/$(1) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK)/check FAULT=pin $(HANDOFF_OPENROAD) tests/views/check_views.tcl > $$log 2>&1; \
+	if grep -q '^VIEW CHECK $(1) FAIL' $$log; then \
+	  echo "check-views: planted fault pin found"; grep -m1 '^FAIL' $$log; \
+	else \
+	  echo "check-views: the planted fault pin was not found, see $$log"; exit 1; \
+	fi
+endef
+
+.PHONY: views check-views check-views-part check-views-top
+views: part-final top-final check-views
+
+check-views: check-views-part check-views-top
+
+check-views-part: $(bcjr_part_HANDOFF_VIEWS) tests/views/check_views.tcl
+	$(call views_check,bcjr_part)
+
+check-views-top: $(bcjr_top_HANDOFF_VIEWS) $(bcjr_part_HANDOFF_VIEWS) tests/views/check_views.tcl
+	$(call views_check,bcjr_top)
+
+# IR reports
+# One report of each level from its sign-off run and the own check in func
+# and shift, with a drop map of each rail. The top's adds the partition's
+# drop.
+IR_REPORTS ?= runs/ir
+IR_SIGNOFF_PART ?= $(BUILD)/signoff/bcjr_part
+IR_SIGNOFF_TOP ?= $(BUILD)/signoff/bcjr_top
+IR_OWN_PART ?= $(IR_WORK)/bcjr_part
+IR_OWN_TOP ?= $(IR_WORK)/bcjr_top
+
+.PHONY: ir-reports
+ir-reports:
+	$(PYTHON) flow/handoff/ir_report.py --level bcjr_part --signoff $(IR_SIGNOFF_PART) --func $(IR_OWN_PART)/ir_func.rpt --shift $(IR_OWN_PART)/ir_shift.rpt \
+	  --limits signoff/bcjr_part.limits.toml --die 165.456,84.780 --out $(IR_REPORTS) > /dev/null
+	$(PYTHON) flow/handoff/ir_report.py --level bcjr_top --signoff $(IR_SIGNOFF_TOP) --func $(IR_OWN_TOP)/ir_func.rpt --shift $(IR_OWN_TOP)/ir_shift.rpt \
+	  --limits signoff/bcjr_top.limits.toml --die 522.288,213.840 --partition $(IR_REPORTS)/bcjr_part.txt --out $(IR_REPORTS)
