@@ -2,6 +2,7 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_STAMPS := $(BUILD)/stamps/handoff
 HANDOFF_LEVELS := bcjr_part bcjr_top
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES := func shift capture
@@ -13,30 +14,37 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 # wait for the partition's own views, which its database was built on.
 define handoff_level
 $(1)_HANDOFF_ENV := LEVEL_DIR=flow/$(1) OUT_DIR=$(BUILD)/$(1) THREADS=4 HANDOFF_DIR=$(HANDOFF)/$(1) WORK_DIR=$(HANDOFF_WORK)/$(1) TMPDIR=/tmp
-$(1)_HANDOFF_FINAL := $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(if $(filter bcjr_top,$(1)),$(PART_OUT)/views/final.done)
+$(1)_HANDOFF_INPUTS := $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.gds \
+  $(if $(filter bcjr_top,$(1)),$(PART_OUT)/views/bcjr_part.lef $(addprefix $(PART_OUT)/views/bcjr_part_,$(addsuffix .lib,$(HANDOFF_CORNERS))))
 
-$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/6_final.odb flow/handoff/abstract.tcl
+# The views are redone when the content of the level's final files or of
+# the scripts changes, not their dates.
+$(HANDOFF_STAMPS)/$(1).sha: $(BUILD)/$(1)/6_final.odb FORCE
+	@flow/stamp $$@ $$($(1)_HANDOFF_INPUTS) $(sort $(wildcard flow/handoff/*.tcl flow/handoff/*.py constraints/$(1)/*.sdc))
+$(1)_HANDOFF_FINAL := $(HANDOFF_STAMPS)/$(1).sha
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $$($(1)_HANDOFF_FINAL)
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	$$($(1)_HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl -log $(HANDOFF_WORK)/$(1)/abstract.log > /dev/null
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: $$($(1)_HANDOFF_FINAL) flow/handoff/constraints.tcl $(sort $(wildcard constraints/$(1)/*.sdc))
+$(HANDOFF)/$(1)/$(1)_%.sdc: $$($(1)_HANDOFF_FINAL)
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	$$($(1)_HANDOFF_ENV) MODE=$$* $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl -log $(HANDOFF_WORK)/$(1)/constraints_$$*.log > /dev/null
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_func.sdc $$($(1)_HANDOFF_FINAL) flow/handoff/model.tcl
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_func.sdc $$($(1)_HANDOFF_FINAL)
 	$$($(1)_HANDOFF_ENV) CORNER=$$* $(HANDOFF_OPENROAD) flow/handoff/model.tcl -log $(HANDOFF_WORK)/$(1)/model_$$*.log > /dev/null
 
 # The kit has one extraction rule set, so one SPEF serves every corner.
-$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.spef
+$(HANDOFF)/$(1)/$(1).spef: $$($(1)_HANDOFF_FINAL)
 	@mkdir -p $(HANDOFF)/$(1)
-	cp $$< $$@
+	cp $(BUILD)/$(1)/6_final.spef $$@
 
 # The final stage writes the GDS with fillers and taps, and the top's with
 # the partition's GDS merged into it.
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds flow/handoff/gds.py
+$(HANDOFF)/$(1)/$(1).gds: $$($(1)_HANDOFF_FINAL)
 	@mkdir -p $(HANDOFF)/$(1)
-	$(HANDOFF_PYTHON) flow/handoff/gds.py $$< $(1) $(if $(filter bcjr_top,$(1)),bcjr_part)
-	cp $$< $$@
+	$(HANDOFF_PYTHON) flow/handoff/gds.py $(BUILD)/$(1)/6_final.gds $(1) $(if $(filter bcjr_top,$(1)),bcjr_part)
+	cp $(BUILD)/$(1)/6_final.gds $$@
 
 $(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.lef .v _physical.v .spef .gds \
   $(addsuffix .sdc,$(addprefix _,$(HANDOFF_MODES))) $(addsuffix .lib,$(addprefix _,$(HANDOFF_CORNERS))))
