@@ -595,20 +595,31 @@ view states. The balance delays the early roots ahead of their muxes'
 functional inputs, so in shift, where the clock enters each mux on its
 other input, the roots of one group come apart again. A partition's root
 carries the partition's insertion delay (about 250 ps at SS) and the top's
-own roots and the register file's do not. The top's ECO stage therefore
-delays the early roots of each shift group at the mux's shift input until
-every root meets the group's latest within 10 ps at SS. Scan links between
-roots of one group are then ordinary hold paths.
+own roots and the register file's do not. The clock tree stage therefore
+also delays the early roots of each shift group at the mux's shift input
+until every root meets the group's latest within 10 ps at SS, with
+repeaters every 80 um on long shift clock nets. Scan links between roots
+of one group are then ordinary hold paths.
+
+The port strip lies under the south row, where the tree builder can only
+reach it through a plain channel or over a partition on M7. Left to itself
+it drove the strip's leaf buffers from a spine buffer over some 90 um, and
+the routed strip was clocked 100 ps after the mean of the core registers,
+which broke the port register skew and the port inputs' hold. The clock
+tree stage gives the strip a feed of its own from its root mux: a buffer in
+the spine right above the strip, one wire down, and a buffer among the
+strip's leaf buffers, with delay at the feed's input that brings the
+strip's mean arrival to within 30 ps before the core mean. The same stage
+removes a copy of a decode gate that placement may make (it would carry no
+generated clock) and places each root mux's select inverter beside its mux.
 
 The top is closed by an ECO on its routed database, one sign-off mode a
 session (func, capture, shift), on extracted parasitics: the mode's
 constraints are read, slew and hold are repaired, setup as well outside
-shift, and the changed cells are legalized with the others held in
-place. The func session also mends the test clocks (the shift balance
-above, repeaters on long shift clock nets, a select inverter next to each
-mux) and the port strip's clock branch, and it takes out the route stage's
-hold buffers so that hold is repaired again on extracted wires. The
-database is then routed again as a whole.
+shift with 15 ps of margin, and the changed cells are legalized with the
+others held in place. The func session first trims the strip feed's delay
+so that the strip's mean clock arrival is within 15 ps of the core mean on
+the extracted wires. The database is then routed again as a whole.
 
 Power
 -----
@@ -628,6 +639,25 @@ fed from pins across its whole area. The SRAMs count 1.2 mW for each
 128 x 64 and 0.8 mW for each 64 x 64. Shift, with half the flops toggling
 on the 200 MHz shift clocks, is held to the same factor and the same
 split. The warm-up array is clock-gated in its idle half-slot.
+
+Each partition draws 44.9 mW at the workload on 14,030 um2, 3.2 W/mm2, so a
+bump over a partition feeds about 23 mA on each rail. The M8 and M9 straps
+are 2 um wide, the widest that the rules allow, every 6 um for each net,
+with the 1 um spacing that straps this wide need. That is 1.2 ohm a square
+in each direction, and a bump feeding a 40 um cell over its 16 um pad
+drops about 23 mA x 1.2 / (2 pi) x (ln(40 / 8) - 1/2) = 4.9 mV, 0.7% of
+the supply. The M7 straps, 0.544 um every 10.24 um, meet each partition's
+M6 pins at about 250 crossings for each net.
+
+A partition's current enters the top's grid at every via onto its pins,
+since its cells tap its straps evenly. The sign-off command's solver takes
+a hardened block's current at the centre of each of its pin shapes
+instead, so at the top the whole current of a partition enters along the
+middle column of its M6 straps. On the floorplan grid of top-route-03 that
+read 33.9 mV on VDD where the same grid with the current spread over the
+via landings reads 14.6 mV. The project's own drop check therefore spreads
+each partition's current over sinks on those landings and judges the top's
+functional drop as well as its drop in shift.
 
 Timing plan
 -----------
