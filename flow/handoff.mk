@@ -95,3 +95,16 @@ ir-reports:
 	  --limits signoff/bcjr_part.limits.toml --die 165.456,84.780 --out $(IR_REPORTS) > /dev/null
 	$(PYTHON) flow/handoff/ir_report.py --level bcjr_top --signoff $(IR_SIGNOFF_TOP) --func $(IR_OWN_TOP)/ir_func.rpt --shift $(IR_OWN_TOP)/ir_shift.rpt \
 	  --limits signoff/bcjr_top.limits.toml --die 522.288,213.840 --partition $(IR_REPORTS)/bcjr_part.txt --out $(IR_REPORTS)
+
+# README picture of the routed top: cells and signal wires without the
+# supply grid, each partition as its outline
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
+  $(abspath $(PART_OUT)/views/bcjr_part.lef)
+
+.PHONY: top-picture
+top-picture: $(HANDOFF)/bcjr_top.png
+$(HANDOFF)/bcjr_top.png: $(bcjr_top_HANDOFF_FINAL)
+	@mkdir -p $(HANDOFF)
+	klayout -zz -r flow/handoff/picture.py -rd def_file=$(abspath $(BUILD)/bcjr_top/6_final.def) -rd png=$@ \
+	  -rd lefs="$(PICTURE_LEFS)" -rd blocks=bcjr_part
