@@ -40,9 +40,10 @@ pdngen
 
 # SRAM pin landings
 # The M4 landing of each M4-M5 via takes the height of the SRAM's 96 nm pin
-# bar, an even multiple of the 24 nm minimum width, which M4.W.3 forbids. The
-# macros' layout is empty, so the landing is the only M4 drawn there: grow it
-# to 120 nm, which the macro's M4 obstruction still covers.
+# bar, an even multiple of the 24 nm minimum width, which M4.W.3 forbids.
+# Grown to 120 nm it stood out of the bar and bent the M4 outline
+# (M4.AUX.3), since sign-off draws the black-box SRAMs' LEF pins. So each
+# landing shrinks to 72 nm inside the bar, over one row of cuts.
 set min_width [ord::microns_to_dbu 0.024]
 foreach via [[ord::get_db_block] getVias] {
   if {![$via hasParams]} {
@@ -55,7 +56,8 @@ foreach via [[ord::get_db_block] getVias] {
   set rows [$params getNumCutRows]
   set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] + 2 * [$params getYBottomEnclosure]}]
   if {$height % (2 * $min_width) == 0} {
-    $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] + $min_width / 2}]
+    $params setNumCutRows 1
+    $params setYBottomEnclosure [expr {($height - $min_width - [$params getYCutSize]) / 2}]
     $via setViaParams $params
   }
 }
