@@ -27,8 +27,11 @@ set scan_outputs [get_ports scan_out*]
 # scan_out, so the scan ports are bounded like asynchronous pins and not
 # timed against a clock.
 # The inputs get a zero delay only so that their paths start, since the
-# partitions' views time scan_in against clk whatever scan_en is.
-set_input_delay {*}[at_mean_arrival clk_core] 0 $scan_inputs
+# partitions' views time scan_in against clk whatever scan_en is. Like the
+# reset pins it counts from the ideal clock edge: counted from the mean
+# register arrival (756 ps in top-route-04) it left 244 ps for a path
+# across the die under the latency-free bound.
+set_input_delay -clock clk_core 0 $scan_inputs
 set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
 set_max_delay 1000 -ignore_clock_latency -to $scan_outputs
 # No hold check on the idle scan ports.

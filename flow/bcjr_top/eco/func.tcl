@@ -76,3 +76,22 @@ foreach net [$block getNets] {
 }
 close $handle
 puts [exec cat $reports/eco_strip.rpt]
+
+# hold buffers
+# The route stage repaired hold on global route estimates with 20 ps of
+# margin and on the flow's constraints, which leave scan_en and test_mode
+# free and so time every mode's clocks at once (3,392 buffers, 9.0% of the
+# cell area in top-route-04). They are taken out here and hold is repaired
+# again in each mode's session on the extracted wires.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+if {[llength $hold_buffers]} {
+  release_wires [lmap name $hold_buffers {$block findInst $name}]
+  remove_buffers {*}[lmap name $hold_buffers {get_cells $name}]
+  puts "eco: [llength $hold_buffers] hold buffers removed"
+}
+
