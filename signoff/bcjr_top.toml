@@ -54,6 +54,11 @@ reason = "The held set is written only while the request is low or already ackno
 # status to the register file
 [[crossing]]
 scheme = "synchroniser"
+from = ["overflow"]
+reason = "STATUS.overflow is a registered level on clk_core, the OR of the partitions' sticky queue overflow flags, which hold until a core reset. It passes a two-flop synchronizer on clk_fabric (siena-bcjr interface, section Registers)."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["core_idle", "u_reset_sync_core.stable"]
 reason = "STATUS.idle and STATUS.core_reset are single registered levels, each read through a two-flop synchronizer on clk_fabric (siena-bcjr interface, section Registers)."
 

@@ -439,3 +439,43 @@ close $handle
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 puts [exec cat $reports/cts_shift_balance.rpt]
+
+# select net repeaters
+# One net from the test mode and scan enable gate drives the select
+# inverter and the shift input gate of every root mux along the spine. The
+# route stage's repair left it a 220 um branch with 12 loads (492 ps of
+# slew at SS in top-route-04), so each mux gets a repeater beside it and a
+# chain every 80 um back towards the net's driver.
+set select_cell [cell_name BUFx4 $first_vt]
+foreach mux [$block getInsts] {
+  if {![regexp {^(u_clock_mux_[a-z0-9_]+)\.u_mux$} [$mux getName] -> wrapper]} continue
+  set inverter [$block findInst $wrapper.u_inv]
+  set net [[$inverter findITerm A] getNet]
+  set loads [list $wrapper.u_inv/A]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $mux && [$iterm isInputSignal]} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  lassign [center [[$net getFirstOutput] getInst]] source_x source_y
+  lassign [center $mux] mux_x mux_y
+  set distance [expr {abs($mux_x - $source_x) + abs($mux_y - $source_y)}]
+  set count [expr {int(ceil($distance / $step)) - 1}]
+  insert_buffer -buffer_cell $select_cell \
+    -load_pins [get_pins $loads] \
+    -location [list $mux_x $mux_y] \
+    -buffer_name select_repeater_${wrapper}_0 \
+    -net_name select_repeater_${wrapper}_net_0
+  set load [[[[[$inverter findITerm A] getNet] getFirstOutput] getInst] findITerm A]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    insert_buffer -buffer_cell $select_cell \
+      -load_pins [get_pins [pin_name $load]] \
+      -location [list [expr {$source_x + $fraction * ($mux_x - $source_x)}] [expr {$source_y + $fraction * ($mux_y - $source_y)}]] \
+      -buffer_name select_repeater_${wrapper}_$index \
+      -net_name select_repeater_${wrapper}_net_$index
+    set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+  }
+  puts [format "cts: %s select net gets %d repeaters over %.0f um" $wrapper [expr {$count + 1}] $distance]
+}
+
