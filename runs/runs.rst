@@ -144,3 +144,21 @@ them has run. Areas are die areas.
      - 0 router violations; 2,039 sign-off M4.W.3 markers
      - 111,686
      - ``top-route-03.rst``
+   * - part-route-06
+     - routed, GDS, whole sign-off (SRAM grid landings at 72 nm)
+     - +45.3 (sign-off)
+     - 0
+     - +3.9
+     - 0
+     - 0 (sign-off, sampled windows)
+     - 14,027
+     - ``part-route-06.rst``
+   * - top-route-04
+     - clock structure in the tree stage, new grid, whole top sign-off
+     - -196.6 (flow, ``scan_in`` under the bound); sign-off setup met
+     - -902.3 (flow)
+     - -6.2 (FF, port inputs)
+     - 0
+     - 0 (sign-off, windows over all six partitions)
+     - 111,686
+     - ``top-route-04.rst``
