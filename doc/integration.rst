@@ -7,18 +7,19 @@ into the top's GDS and netlists, so an integrator places ``bcjr_top``
 alone. The partition's own views are delivered as well, because the top's
 timing views and netlist refer to it.
 
-The block is not signed off. Every figure in these notes comes from the
-databases of run top-route-03 (the top) and part-route-05 (the partition),
-and the figures will be updated with the run that signs the block off.
-What is still open is listed under Known limitations.
+The block is not signed off. The figures in these notes come from run
+top-route-05 (the top, ``make top-final`` and its sign-off run) and run
+part-route-06 (the partition, SIGNOFF PASS), unless a table names another
+run. They will be updated with the run that signs the block off. What is
+still open is listed under Known limitations.
 
 Outline and pins
 ----------------
 
 ``bcjr_top`` is a rectangle of 522.288 x 213.840 um with its origin at
 the lower left corner. Signal pins sit on the south and west edges only.
-The supplies are 53 vertical M9 straps of each net over the whole height,
-on which the bumps stand (section Power).
+The supplies are 86 vertical M9 straps of each net, 2 um wide every 6 um,
+from y = 2.151 to 211.689 um, on which the bumps stand (section Power).
 
 .. list-table:: South edge, west to east (turbo controller's pin order)
    :header-rows: 1
@@ -108,11 +109,13 @@ Every clock is defined in every mode. The ones that do not run in a mode
 are stopped at the clock root muxes by case analysis on ``test_mode`` and
 ``scan_en``.
 
-The insertion delay from each clock pin to the registers is given below
-as the hand-off timing models state it (``min_clock_tree_path`` and
-``max_clock_tree_path``, without derates). The partition's ``clk`` pin
-is reached from ``clk_core`` after about 380 to 389 ps at SS, and the
-partition adds its own delay from that pin.
+The insertion delay from each clock pin to the registers is given below,
+without derates. The top's rows were measured in OpenSTA on the final
+database of top-route-05 with the func constraints. The partition's row
+is what its timing view states (``min_clock_tree_path`` and
+``max_clock_tree_path``). The partition's ``clk`` pin is reached from
+``clk_core`` after 446 to 483 ps at SS, 340 to 369 ps at TT and 279 to
+304 ps at FF, and the partition adds its own delay from that pin.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -122,29 +125,30 @@ partition adds its own delay from that pin.
      - TT
      - FF
    * - ``clk_core`` (top registers)
-     - 552 to 738
-     - 423 to 577
-     - 350 to 485
+     - 620 to 755
+     - 467 to 583
+     - 381 to 485
    * - ``clk_fabric``
-     - 123 to 145
-     - 92 to 111
-     - 75 to 92
+     - 146 to 170
+     - 105 to 125
+     - 83 to 101
    * - ``scan_clk`` (shift clock counter)
-     - 52 to 73
-     - 41 to 54
-     - 35 to 43
+     - 87 to 95
+     - 63 to 68
+     - 51 to 54
    * - ``clk`` of ``bcjr_part``
      - 179 to 248
      - 133 to 188
      - 107 to 154
 
-In shift the mean register arrival of the three groups is 680 ps (A),
-783 ps (B) and 823 ps (C) at SS, measured by sign-off.
+In shift the mean register arrival of the three groups is 677 ps (A),
+726 ps (B) and 952 ps (C) at SS, measured by sign-off.
 
 The port budgets in the constraints count from the clock edge at one
-reference register near the mean arrival of each clock (for ``clk_core``
-a collector register, 645 ps after the pin at SS). An integrator who
-times the block from its pins must add that latency to the budgets.
+reference register near the mean register arrival of each clock (for
+``clk_core`` the mean is 701 ps after the pin at SS). An integrator who
+times the block from its pins must add that latency to the budgets. The
+reset pins and ``scan_in`` count from the ideal clock edge instead.
 
 Resets
 ------
@@ -256,7 +260,7 @@ clock counter.
    * - 162
      - A
      - register file, crossings, resets
-     - 197
+     - 200
    * - 163 to 165
      - B
      - port strip input, distributor
@@ -267,7 +271,7 @@ clock counter.
      - 194 or 195
 
 A full load therefore takes 203 shift cycles (1.015 us). The groups hold
-11,121 (A), 11,495 (B) and 12,868 (C) flops.
+11,124 (A), 11,495 (B) and 12,868 (C) flops.
 
 Port budgets
 ------------
@@ -304,9 +308,13 @@ Outputs see 5 fF on ``smp_ready``, ``llr_valid`` and ``llr_data`` and
      - ``clk_core``, ideal edge
      - 0, with a 1,000 ps bound to any register
      -
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
+     - ``clk_core``, ideal edge
+     - 0, with a 1,000 ps bound to any register, held still by the tester
+     -
+   * - ``scan_out``
      - none
-     - bounded at 1,000 ps, not strobed
+     -
      - bounded at 1,000 ps, not strobed
    * - ``scan_phase``
      - ``shift_clk_a``
@@ -339,9 +347,12 @@ Power
 -----
 
 The supply is 0.7 V (TT), 0.63 V at SS and 0.77 V at FF. Bumps stand at a
-50 um pitch in four rows, VDD and VSS in a checkerboard, each a 16 um pad
-on the M9 straps of its net, 22 of each net. The sign-off table
-``signoff/bcjr_top.bumps.toml`` gives each bump as eight feed points.
+50 um pitch in four rows of eleven, VDD and VSS in a checkerboard, 22 of
+each net. Each is a 16 um pad centred midway between a VDD and a VSS
+strap, so it covers two or three M9 straps of its own net. The sign-off
+table ``signoff/bcjr_top.bumps.toml``, which the floorplan writes, gives
+each bump as a feed point every 4 um along each of those straps under the
+pad, 224 points for VDD and 240 for VSS.
 
 .. list-table:: Bump centres (um)
    :header-rows: 1
@@ -350,17 +361,17 @@ on the M9 straps of its net, 22 of each net. The sign-off table
      - VDD x
      - VSS x
    * - 31.92
-     - 14.66, 114.66, 214.66, 314.66, 414.66, 514.66
-     - 59.66, 159.66, 259.66, 359.66, 459.66
+     - 8.66, 108.66, 208.66, 308.66, 408.66, 508.66
+     - 58.66, 158.66, 258.66, 358.66, 458.66
    * - 81.92
-     - 64.66, 164.66, 264.66, 364.66, 464.66
-     - 9.66, 109.66, 209.66, 309.66, 409.66, 509.66
+     - 58.66, 158.66, 258.66, 358.66, 458.66
+     - 8.66, 108.66, 208.66, 308.66, 408.66, 508.66
    * - 131.92
-     - 14.66, 114.66, 214.66, 314.66, 414.66, 514.66
-     - 59.66, 159.66, 259.66, 359.66, 459.66
+     - 8.66, 108.66, 208.66, 308.66, 408.66, 508.66
+     - 58.66, 158.66, 258.66, 358.66, 458.66
    * - 181.92
-     - 64.66, 164.66, 264.66, 364.66, 464.66
-     - 9.66, 109.66, 209.66, 309.66, 409.66, 509.66
+     - 58.66, 158.66, 258.66, 358.66, 458.66
+     - 8.66, 108.66, 208.66, 308.66, 408.66, 508.66
 
 .. list-table:: Power and current at TT
    :header-rows: 1
@@ -370,11 +381,11 @@ on the M9 straps of its net, 22 of each net. The sign-off table
      - current per rail
      - mean per bump
    * - workload (func), top cells and six partitions
-     - 278.3 mW
+     - 278.4 mW
      - 398 mA
      - 18.1 mA
    * - 1.25 times the workload
-     - 347.8 mW
+     - 348.0 mW
      - 497 mA
      - 22.6 mA
    * - shift, half the flops toggling
@@ -382,15 +393,17 @@ on the M9 straps of its net, 22 of each net. The sign-off table
      - 152 mA
      - 6.9 mA
 
-Each partition draws 44.9 mW on the workload and 14.3 mW in shift. The
-SRAMs are counted at 1.2 mW per 128x64 and 0.8 mW per 64x64 on top of
-their Liberty power. The workload figures rest on typical-only SRAM views
-and are estimates.
+The workload row is the top's sign-off power (run top-route-05), which
+counts each partition copy at the 44.85 mW of the partition's own sign-off
+run. The shift row is from the project's own drop check, which counts each
+partition at 14.30 mW. The SRAMs are counted at 1.2 mW per 128x64 and
+0.8 mW per 64x64 on top of their Liberty power. The workload figures rest
+on typical-only SRAM views and are estimates.
 
 The static drop limit is 3% per rail at 1.25 times full load, that is
 2.4% at the workload. It is shared as 2.0% for the top's grid and 0.4%
-inside a partition, and the two drops add. The IR reports in
-``runs/ir`` give each level's drop with its map, and the sum.
+inside a partition, and the two drops add. ``make ir-reports`` writes
+each level's drop with its map, and the sum, into ``runs/ir``.
 
 .. list-table:: Static drop, top and partition added
    :header-rows: 1
@@ -402,29 +415,42 @@ inside a partition, and the two drops add. The IR reports in
      - sum (2.4%)
    * - workload
      - VDD
-     - 4.94%
-     - 0.23%
-     - 5.16%
+     - 1.458%
+     - 0.234%
+     - 1.692%
    * - workload
      - VSS
-     - 4.97%
-     - 0.20%
-     - 5.18%
+     - 1.261%
+     - 0.218%
+     - 1.479%
    * - shift
      - VDD
-     - 1.60%
-     - 0.30%
-     - 1.90%
+     - 0.675%
+     - 0.300%
+     - 0.975%
    * - shift
      - VSS
-     - 1.58%
-     - 0.31%
-     - 1.88%
+     - 0.679%
+     - 0.306%
+     - 0.985%
 
-The workload drop of the top is from its sign-off IR check on the
-database of top-route-03 with each partition copy counted at 44.9 mW. The
-shift drops are from the project's own shift check (``make
-check-ir-shift-part`` and ``check-ir-shift-top``).
+The top's drops are from the project's own check (``make check-ir-top``)
+on the database of top-route-05. It spreads each partition's current over
+sinks on the via landings of its M6 supply pins, 240 to 257 for each net.
+In func it counts each partition at 66.26 mW, its own vectorless run with
+every flop toggling at 0.5 a core cycle, so the top is taken at 418.1 mW
+and the figure is an upper bound at the workload. The partition's
+functional drop is from its sign-off run at 44.85 mW, and its shift drop
+from the own check (``make check-ir-part``). The own check's functional
+run of the partition reads 1.348% (VDD) and 1.377% (VSS) at 66.26 mW. It
+is printed for comparison and is not judged.
+
+The sign-off solver reads 3.63% (VDD) and 3.67% (VSS) on the top's grid at
+the workload. It takes a hardened block's current at the centre of each of
+its pin shapes, so the whole current of a partition enters the top's grid
+along the middle column of its M6 straps, and the worst point lies there
+(``u_part3`` and ``u_part5``). That figure overstates the drop, and the
+own check judges the top in its place (Known limitations).
 
 Hand-off views
 --------------
@@ -474,29 +500,48 @@ the final layout, so the files read without it.
 Known limitations
 -----------------
 
-These figures are from run top-route-03 and will be updated.
+The sign-off run of top-route-05 and the own checks of the same
+``make signoff`` run report the following as failing or open.
 
-- Hold fails by up to 83.5 ps at FF, at 130 sample port inputs and one
-  scan link, and by 57.3 ps in shift at four scan links. Setup misses by
-  12.3 ps at SS from ``llr_ready``, and by 47.7 ps from ``rst_core_n`` to
-  ``llr_valid`` in capture.
-- The port strip's input registers are clocked up to 99 ps apart, against
-  55.6 ps.
-- Slews reach 592 ps against 320 ps on the select net of the clock root
-  muxes.
-- The static drop of the top's grid at the workload is 4.94% on VDD and
-  4.97% on VSS, against the top's share of 2.0%, once the six partitions
-  are counted at their own power. The sign-off solver takes each
-  partition's current at the centre of its pin shapes, so the worst point
-  of each rail lies where that current enters the top's grid (``u_part0``
-  and ``u_part5``), and the figure overstates the drop. The project's own
-  check spreads the current over the via landings on the partition's pins,
-  and the next run has stronger M8 and M9 straps.
-- Sign-off DRC finds 2,039 M4.W.3 markers on the M4 landings of the SRAM
-  grids' vias inside the partitions.
-- Gate simulation of the final netlist fails the ``shift_clock`` test
-  (``ahb_hreadyout`` low or ``ahb_hresp`` high with no transfer).
-- Flat timing of the whole block fails setup by 253.5 ps from ``scan_in``
-  into partition 2's first scan flop under the 1 ns bound.
+- Hold misses at FF by 16.6 ps in func and capture, at 127 of 6,448
+  endpoints (1.18 ns in all). Every one is a sample port input into the
+  port strip's input register, the worst ``smp_data[66]``.
+- Slews reach 447 ps against 320 ps at 26 pins at SS (10 at FF) in every
+  mode. All of them are on data nets, among them the buffers of long spine
+  routes (``spine_data[17]``, ``[26]``, ``[82]`` and ``[92]``), the
+  repeaters that carry the sample beat from the port strip to the spine
+  (``head_data``) and the output buffers of ``smp_ready`` and
+  ``scan_out[124]``.
+- The sign-off drop of the top's grid at the workload is 3.63% on VDD and
+  3.67% on VSS, against the top's share of 2.0%. The solver lumps each
+  partition's current at the centres of its pin shapes, so the row is open
+  as a limitation of the tool (section Power). The own check, which
+  spreads that current, reads 1.458% and 1.261%.
+- The top has no row in ``runs/signoff.csv`` yet. Its figures are
+  recorded there once a whole run of the top passes.
+- The project's flat timing of the whole block (``make
+  check-flat-timing``) meets setup in every mode but misses hold at input
+  ports. In func and capture it reads the sample port inputs at -29.6 ps
+  (FF, 127 endpoints). In shift it reads -30.8 ps at SS (8 endpoints) and
+  -10.5 ps at FF (9 endpoints), from ``scan_in[166]`` and ``scan_in[168]``
+  into the first flops of their chains and from ``ahb_hwdata`` into the
+  register file. Sign-off's shift mode reads a worst hold slack of
+  +8.9 ps at SS and +0.4 ps at FF.
 - The SRAM views are typical only, so every timing and power figure that
   includes them is an estimate.
+
+Two weaknesses were found by reading the RTL. Neither has been simulated.
+
+- A format error can be lost. The distributor flips ``error_toggle`` once
+  for each misplaced tag, and the register file sees an error only when
+  the synchronized toggle differs between two ``clk_fabric`` edges. Two
+  misplaced tags on consecutive core cycles can flip it twice between two
+  fabric edges, and then ``STATUS.format_error`` is not set.
+- A fabric reset during a configuration commit can give the core a mixed
+  set. The reset drops the request at the first ``clk_fabric`` edge after
+  ``rst_fabric_n`` falls, and the automatic commit of the reset values
+  overwrites the held set at the next edge, 2.0 ns later. The core sees
+  the request through a two-flop synchronizer, so it may still capture up
+  to two core cycles (2.2 ns) after the request falls. A capture at the
+  moment the held set changes can take some bits from the old set and
+  some from the new.

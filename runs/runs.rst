@@ -162,3 +162,12 @@ them has run. Areas are die areas.
      - 0 (sign-off, windows over all six partitions)
      - 111,686
      - ``top-route-04.rst``
+   * - top-route-05
+     - scan inputs from the ideal edge, select net repeaters, whole ``make signoff``
+     - met in every mode (sign-off); -5.6 (flow, extracted)
+     - 0 (sign-off)
+     - -16.6 (FF, port inputs)
+     - 0
+     - 0 (sign-off, windows over all six partitions)
+     - 111,686
+     - ``top-route-05.rst``
