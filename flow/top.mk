@@ -26,8 +26,9 @@ $(TOP_OUT)/1_synth.v: $(TOP_STAMPS)/synth.sha
 	$(TOP_ENV) RTL="$(TOP_RTL)" yosys -q -c flow/scripts/synth.tcl -l $(TOP_OUT)/logs/1_synth.log
 
 # floorplan, pins, taps, scan flops and power grid, on the partition's views
+# (the level's clock tree script counts from the clock tree stage on)
 $(TOP_STAMPS)/floorplan.sha: $(TOP_OUT)/1_synth.v $(PART_OUT)/views/final.done FORCE
-	@flow/stamp $@ $< $(TOP_BLOCK_VIEWS) flow/scripts/floorplan.tcl $(wildcard $(TOP_LEVEL)/*.tcl) $(TOP_SETTINGS) $(TOP_SDC_ALL)
+	@flow/stamp $@ $< $(TOP_BLOCK_VIEWS) flow/scripts/floorplan.tcl $(filter-out $(TOP_LEVEL)/cts.tcl,$(wildcard $(TOP_LEVEL)/*.tcl)) $(TOP_SETTINGS) $(TOP_SDC_ALL)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_ENV) $(OPENROAD) flow/scripts/floorplan.tcl -log $(TOP_OUT)/logs/2_floorplan.log

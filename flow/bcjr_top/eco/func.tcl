@@ -10,13 +10,19 @@ set delay_cell [cell_name BUFx4 $first_vt]
 # to within 15 ps of the mean over every core register: a late strip
 # loses delay buffers at its feed, an early one gets more.
 proc strip_pins {root} {
+  # clock pins of the registers behind the strip's buffer, through its
+  # branch and leaf buffers
   set pins {}
-  set leaves [[ord::get_db_block] findNet strip_clock_${root}_leaves]
-  foreach leaf [$leaves getITerms] {
-    if {![$leaf isInputSignal]} continue
-    foreach iterm [[[[$leaf getInst] findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        dict set pins [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 1
+  set nets [list [[ord::get_db_block] findNet strip_clock_${root}_leaves]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set pins [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]] 1
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
@@ -95,3 +101,14 @@ if {[llength $hold_buffers]} {
   puts "eco: [llength $hold_buffers] hold buffers removed"
 }
 
+
+# port input hold margin
+# The whole new route after the ECO moves the strip's clock against the
+# core's: in top-route-05 the sample port inputs, repaired here to 6 ps,
+# missed hold by 16.6 ps at FF once routed again. For this session's hold
+# repair only, the inputs that the strip's registers capture count 20 ps
+# earlier at their fastest; the sign-off constraints are not changed.
+set port_hold_margin 20
+set strip_inputs [get_ports {smp_valid smp_data* llr_ready}]
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$port_hold_margin}] $strip_inputs
+puts "eco: port inputs repaired for hold with $port_hold_margin ps more margin"
