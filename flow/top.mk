@@ -89,7 +89,7 @@ $(TOP_OUT)/5_eco_shift.odb: $(TOP_STAMPS)/eco_shift.sha
 	$(TOP_ENV) ECO_MODE=shift ECO_INPUT=5_eco_capture ECO_OUTPUT=5_eco_shift $(OPENROAD) flow/scripts/eco.tcl -log $(TOP_OUT)/logs/5_eco_shift.log
 
 $(TOP_STAMPS)/eco_route.sha: $(TOP_OUT)/5_eco_shift.odb FORCE
-	@flow/stamp $@ $< flow/scripts/eco_route.tcl $(TOP_SETTINGS)
+	@flow/stamp $@ $< flow/scripts/eco_route.tcl $(TOP_SETTINGS) $(TOP_SDC_ALL)
 
 $(TOP_OUT)/5_eco.odb: $(TOP_STAMPS)/eco_route.sha
 	$(TOP_ENV) ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco $(OPENROAD) flow/scripts/eco_route.tcl -log $(TOP_OUT)/logs/5_eco_route.log

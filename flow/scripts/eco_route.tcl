@@ -7,6 +7,13 @@ read_db $out_dir/$::env(ECO_INPUT).odb
 read_liberty_views SS
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# The global router takes its clock nets from the timer, so the
+# constraints come first. Without them (top-route-05) it found no clock
+# net and routed the clock tree on the signal layers, the port strip's
+# branch partly on M2 and M3.
+set ::clock_tree_built 1
+read_constraints [file join [file dirname $::env(SDC)] func.sdc]
+apply_dont_use
 
 # global route
 # Every signal net is routed again. On this database the detailed router
@@ -28,6 +35,34 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route \
   -congestion_report_file $reports/eco_route_congestion.rpt \
   -verbose
+
+# slew repair on the global routes
+# The ECO's sessions buffer the nets that they change on estimated wires,
+# and the new route takes long nets round the partitions: the global
+# router leaves the M7 over a partition unused, so a net from the port
+# strip to the spine runs along the strip, through a channel or the
+# partition's edge, and back, up to 2.3 times its straight length and
+# mostly on M2 and M3. In top-route-05 26 pins of such nets came out at up
+# to 447 ps of slew at SS against 320. So the resizer repairs slew and
+# capacitance on the global routes' parasitics at SS, with 15% of margin
+# for the detailed route, and only the nets that it changed are routed
+# again, for up to three rounds.
+set slew_report $reports/eco_route_slew.rpt
+set handle [open $slew_report w]
+estimate_parasitics -global_routing
+for {set round 1} {1} {incr round} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts $handle "round $round: $slews slew and $caps capacitance violations on the global routes"
+  if {($slews == 0 && $caps == 0) || $round > 3} break
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/eco_route_congestion_$round.rpt
+  estimate_parasitics -global_routing
+}
+close $handle
+puts [exec cat $slew_report]
 
 # fill
 # Each Vt needs its own filler, since a gap takes the implant of its
