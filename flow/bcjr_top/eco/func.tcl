@@ -105,10 +105,14 @@ if {[llength $hold_buffers]} {
 # port input hold margin
 # The whole new route after the ECO moves the strip's clock against the
 # core's: in top-route-05 the sample port inputs, repaired here to 6 ps,
-# missed hold by 16.6 ps at FF once routed again. For this session's hold
-# repair only, the inputs that the strip's registers capture count 20 ps
-# earlier at their fastest; the sign-off constraints are not changed.
-set port_hold_margin 20
-set strip_inputs [get_ports {smp_valid smp_data* llr_ready}]
-set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$port_hold_margin}] $strip_inputs
-puts "eco: port inputs repaired for hold with $port_hold_margin ps more margin"
+# missed hold by 16.6 ps at FF once routed again, and by 29.6 ps in flat
+# timing. So they get 20 ps more margin, counted from the partitions'
+# flops where those come earlier (see ports.tcl).
+source [file join [file dirname [info script]] ports.tcl]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getName]
+  }
+}
+input_hold_margin clk_core [lsort $partitions] [get_ports {smp_valid smp_data* llr_ready}] 20
