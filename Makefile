@@ -71,10 +71,12 @@ ci-early: part-place part-views top-synth
 	signoff run signoff/bcjr_part.toml --early $(BUILD)/bcjr_part/3_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
-ci-checks: check-depth check-xprop check-crossing check-states8 check-overflow
+ci-checks: check-depth check-xprop check-crossing check-states8 check-overflow \
+  check-format-error check-commit-reset
 
 # Own Icarus checks: sample path depth and four-state reset
-.PHONY: check-depth check-xprop check-crossing check-states8 check-overflow
+.PHONY: check-depth check-xprop check-crossing check-states8 check-overflow \
+  check-format-error check-commit-reset
 check-depth:
 	tests/icarus_check.sh depth tests/depth/depth_tb.v depth_tb tests/depth/extra_stage.patch DEPTH
 
@@ -89,3 +91,9 @@ check-states8:
 
 check-overflow:
 	tests/icarus_check.sh overflow tests/overflow/overflow_tb.v overflow_tb tests/overflow/open_error.patch OVERFLOW
+
+check-format-error:
+	tests/icarus_check.sh format_error tests/format_error/format_error_tb.v format_error_tb tests/format_error/silent_toggle.patch FORMAT
+
+check-commit-reset:
+	tests/icarus_check.sh commit_reset tests/commit_reset/commit_reset_tb.v commit_reset_tb tests/commit_reset/early_capture.patch COMMIT

@@ -745,3 +745,28 @@ outlines that the frozen RTL gives at 52% partition utilization are:
 The top's height follows from the partitions, the port strip (6.48 um)
 and the spine (33.48 um), which is sized by the 730 wires that cross its
 west end, the 352 scan wires among them.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+     - reason
+   * - ``bcjr_top``
+     - the partitions' error outputs drive ``STATUS.overflow``
+     - sign-off's structure check found them unread
+   * - ``bcjr_distributor``
+     - flips of ``error_toggle`` are kept three core cycles apart, and a
+       tag error that comes sooner is merged into the next flip
+     - two misplaced tags on consecutive core cycles flipped the toggle
+       twice inside one fabric period, and ``STATUS.format_error`` stayed
+       clear (``make check-format-error``)
+   * - ``bcjr_regfile``
+     - the automatic commit after a fabric reset copies the held set only
+       once the reset is released
+     - the reset dropped the request before the core acknowledged it and
+       reloaded the held set two fabric edges later, while a capture put
+       off by a waiting first beat could still take it, so the core got a
+       mixed set (``make check-commit-reset``)

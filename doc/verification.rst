@@ -161,7 +161,9 @@ Own checks
    * - ``tests/crossing``
      - a fabric reset of minimum length swept across a commit's request:
        the held set never changes while the core may sample it, and every
-       set taken is a committed one (review S4)
+       set taken is a committed one (review S4). It sends no traffic, so
+       a capture put off by a waiting first beat is left to
+       ``tests/commit_reset``
    * - ``tests/floorplan``
      - the placed partition against its floorplan and scan targets
    * - ``tests/states8``
@@ -172,6 +174,15 @@ Own checks
        ``STATUS.overflow`` reads 0 before, 1 within six reads after, holds
        through reads and a write of 1, and is cleared by a core reset,
        after which a frame matches the model
+   * - ``tests/format_error``
+     - one misplaced tag, and two on consecutive core cycles, at 20 phases
+       of ``clk_fabric`` against ``clk_core``: ``STATUS.format_error``
+       reads 1 after each
+   * - ``tests/commit_reset``
+     - a fabric reset swept across a commit while the first beat of a
+       frame waits, so that the core's capture is put off by an edge; each
+       capture must take one whole set, with the held paths given delays
+       up to their 1,000 ps bound
    * - ``tests/scan``
      - a shift simulation through every chain of the stitched netlists,
        entering shift from capture and leaving it again, with the edges of

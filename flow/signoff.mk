@@ -7,7 +7,8 @@ OWN_CHECKS := check-bumps check-flat-timing \
   check-layout-part check-layout-top \
   check-scan-part check-scan-top check-chains-part check-chains-top \
   check-floorplan-part check-floorplan-top \
-  check-depth check-xprop check-crossing check-states8 check-overflow
+  check-depth check-xprop check-crossing check-states8 check-overflow \
+  check-format-error check-commit-reset
 SIGNOFF_CHECKS := signoff-part signoff-top $(OWN_CHECKS)
 
 # Every check runs, whatever the ones before it gave, and the summary fails
@@ -16,7 +17,8 @@ SIGNOFF_CHECKS := signoff-part signoff-top $(OWN_CHECKS)
 # is still being routed.
 PART_CHECKS := signoff-part check-ir-part check-layout-part \
   check-scan-part check-chains-part check-floorplan-part \
-  check-depth check-xprop check-crossing check-states8 check-overflow
+  check-depth check-xprop check-crossing check-states8 check-overflow \
+  check-format-error check-commit-reset
 TOP_CHECKS := $(filter-out $(PART_CHECKS),$(SIGNOFF_CHECKS))
 
 .PHONY: signoff signoff-verdicts

@@ -171,7 +171,6 @@ foreach inst [$block getInsts] {
 }
 
 set feed_cell [cell_name BUFx12 $first_vt]
-set strip_branch_leaves 4
 set strips {}
 dict for {mux_name leaves} $strip_leaves {
   regexp {u_clock_mux_([a-z0-9_]+)\.u_mux} $mux_name -> root
@@ -205,40 +204,6 @@ dict for {mux_name leaves} $strip_leaves {
   }
   $strip_buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $strip_buffer setPlacementStatus PLACED
-
-  # branch buffers along the strip
-  # In top-route-05 the buffer among the leaves drove all 15 of them along
-  # the strip's 165 um itself: 28.5 fF and 112 ps at FF, nearly all of it
-  # wire, which does not speed up at FF as the core tree's cells do. The
-  # strip's registers were clocked 9 ps after the core mean at SS but
-  # 94 ps after it at FF, and their port input paths missed hold there by
-  # 16.6 ps. So the leaves, taken west to east, share a branch buffer per
-  # four, placed at their centre: each branch wire spans about 40 um, and
-  # the strip's delay is mainly cells at every corner.
-  set by_x [lsort -real -index 1 [lmap leaf $leaves {list $leaf [lindex [center $leaf] 0]}]]
-  set branch_count [expr {int(ceil([llength $leaves] / double($strip_branch_leaves)))}]
-  for {set branch 0} {$branch < $branch_count} {incr branch} {
-    set first [expr {$branch * [llength $leaves] / $branch_count}]
-    set last [expr {($branch + 1) * [llength $leaves] / $branch_count - 1}]
-    set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] strip_branch_${root}_$branch]
-    set branch_net [odb::dbNet_create $block strip_branch_${root}_net_$branch]
-    $branch_net setSigType CLOCK
-    [$branch_buffer findITerm Y] connect $branch_net
-    [$branch_buffer findITerm A] connect $strip_net
-    set branch_x 0.0
-    set branch_y 0.0
-    foreach item [lrange $by_x $first $last] {
-      set leaf [lindex $item 0]
-      [$leaf findITerm A] disconnect
-      [$leaf findITerm A] connect $branch_net
-      lassign [center $leaf] leaf_x leaf_y
-      set branch_x [expr {$branch_x + $leaf_x / ($last - $first + 1)}]
-      set branch_y [expr {$branch_y + $leaf_y / ($last - $first + 1)}]
-    }
-    $branch_buffer setLocation [expr {round($branch_x * $dbu)}] [expr {round($branch_y * $dbu)}]
-    $branch_buffer setPlacementStatus PLACED
-    puts [format "cts: strip branch %s_%d drives %d leaves at (%.1f, %.1f)" $root $branch [expr {$last - $first + 1}] $branch_x $branch_y]
-  }
 
   # feed buffer in the spine above, on the mux output
   lassign [center $mux] mux_x mux_y

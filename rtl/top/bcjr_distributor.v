@@ -178,15 +178,32 @@ module bcjr_distributor (
   // Pass number and tag errors
   wire tag_error = (tag_end & ~last_beat) | (tag_start & frame_open) | (~tag_start & frame_first);
 
+  // A tag error crosses to the register file as a flip of error_toggle,
+  // which clk_fabric samples. Two flips inside one fabric period would
+  // cancel, so flips are kept three core cycles apart, and an error that
+  // comes sooner waits and is merged into the next flip.
+  reg       error_pending;
+  reg [1:0] error_spacing;
+  wire error_now = beat_go & tag_error;
+  wire error_flip = (error_now | error_pending) & (error_spacing == 2'd0);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       pass <= 2'd0;
       error_toggle <= 1'b0;
+      error_pending <= 1'b0;
+      error_spacing <= 2'd0;
     end else begin
       if (beat_go & frame_first) begin
         pass <= tag_pass;
       end
-      error_toggle <= error_toggle ^ (beat_go & tag_error);
+      error_toggle <= error_toggle ^ error_flip;
+      error_pending <= (error_pending | error_now) & ~error_flip;
+      if (error_flip) begin
+        error_spacing <= 2'd2;
+      end else if (error_spacing != 2'd0) begin
+        error_spacing <= error_spacing - 2'd1;
+      end
     end
   end
 

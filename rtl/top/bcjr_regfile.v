@@ -107,7 +107,10 @@ module bcjr_regfile (
   // Configuration handshake. The held set is copied from the registers
   // whenever the core cannot be sampling it (no request, or the request
   // already acknowledged) and is sent when the handshake is idle. A reset
-  // queues an automatic commit of the reset values.
+  // queues an automatic commit of the reset values, which copies only once
+  // the reset is released: the reset drops the request before the core has
+  // acknowledged it, and the core can still capture for a few cycles on its
+  // synchronized copy.
   wire acknowledge_sync;
   wire need_sync;
 
@@ -133,7 +136,7 @@ module bcjr_regfile (
 
   wire handshake_idle = ~request & ~acknowledge_sync;
   wire taken = request & acknowledge_sync;
-  wire copy = (auto_due | commit_due) & (~request | acknowledge_sync);
+  wire copy = rst_n & (auto_due | commit_due) & (~request | acknowledge_sync);
   wire launch = handshake_idle & (copy | send_due | need_sync);
 
   always @(posedge clk) begin
