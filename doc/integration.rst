@@ -530,18 +530,8 @@ The sign-off run of top-route-05 and the own checks of the same
 - The SRAM views are typical only, so every timing and power figure that
   includes them is an estimate.
 
-Two weaknesses were found by reading the RTL. Neither has been simulated.
-
-- A format error can be lost. The distributor flips ``error_toggle`` once
-  for each misplaced tag, and the register file sees an error only when
-  the synchronized toggle differs between two ``clk_fabric`` edges. Two
-  misplaced tags on consecutive core cycles can flip it twice between two
-  fabric edges, and then ``STATUS.format_error`` is not set.
-- A fabric reset during a configuration commit can give the core a mixed
-  set. The reset drops the request at the first ``clk_fabric`` edge after
-  ``rst_fabric_n`` falls, and the automatic commit of the reset values
-  overwrites the held set at the next edge, 2.0 ns later. The core sees
-  the request through a two-flop synchronizer, so it may still capture up
-  to two core cycles (2.2 ns) after the request falls. A capture at the
-  moment the held set changes can take some bits from the old set and
-  some from the new.
+Two weaknesses found by reading the RTL were confirmed by directed tests
+and are fixed (specification, section RTL freeze). A format error is no
+longer lost when two misplaced tags come on consecutive core cycles, and a
+fabric reset during a commit no longer reloads the held set before the
+reset is released.
