@@ -44,9 +44,12 @@ global_route \
 # partition's edge, and back, up to 2.3 times its straight length and
 # mostly on M2 and M3. In top-route-05 26 pins of such nets came out at up
 # to 447 ps of slew at SS against 320. So the resizer repairs slew and
-# capacitance on the global routes' parasitics at SS, with 15% of margin
-# for the detailed route, and only the nets that it changed are routed
-# again, for up to three rounds.
+# capacitance on the global routes' parasitics at SS, and only the nets
+# that it changed are routed again, for up to three rounds. The detailed
+# route puts some long spine nets on M2 where the global route had M4: in
+# top-route-06 six pins still came out at up to 384 ps after a repair with
+# 15% of margin, each on a net of 170 to 195 um from a BUFx2 or BUFx3. So
+# the margin is 25%, and no net is left longer than 150 um unbuffered.
 set slew_report $reports/eco_route_slew.rpt
 set handle [open $slew_report w]
 estimate_parasitics -global_routing
@@ -54,9 +57,9 @@ for {set round 1} {1} {incr round} {
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   puts $handle "round $round: $slews slew and $caps capacitance violations on the global routes"
-  if {($slews == 0 && $caps == 0) || $round > 3} break
+  if {$round > 3 || ($round > 1 && $slews == 0 && $caps == 0)} break
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 150
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/eco_route_congestion_$round.rpt
   estimate_parasitics -global_routing
