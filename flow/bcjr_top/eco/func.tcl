@@ -107,7 +107,8 @@ if {[llength $hold_buffers]} {
 # core's: in top-route-05 the sample port inputs, repaired here to 6 ps,
 # missed hold by 16.6 ps at FF once routed again, and by 29.6 ps in flat
 # timing. So they get 20 ps more margin, counted from the partitions'
-# flops where those come earlier (see ports.tcl).
+# flops where those come earlier (see ports.tcl). llr_ready, whose setup
+# is the tightest at SS, is left at the common margin.
 source [file join [file dirname [info script]] ports.tcl]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -115,4 +116,4 @@ foreach inst [$block getInsts] {
     lappend partitions [$inst getName]
   }
 }
-input_hold_margin clk_core [lsort $partitions] [get_ports {smp_valid smp_data* llr_ready}] 20
+input_hold_margin clk_core [lsort $partitions] [get_ports {smp_valid smp_data*}] 20
