@@ -76,10 +76,11 @@ if {[file exists $hook]} {
 
 # repair
 # Sign-off reads the same extraction, but the whole database is routed
-# again after the ECO, so hold keeps 6 ps of margin and slew and
+# again after the ECO, so hold keeps 10 ps of margin (with 6 ps, two scan
+# paths in the collector came out at -0.5 ps in top-route-06) and slew and
 # capacitance 20% for wires that come out longer the second time. Setup
 # keeps 15 ps, since the new route moved it by about 20 ps.
-set hold_margin 6
+set hold_margin 10
 set setup_margin 15
 set electrical_margin 20
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
