@@ -79,9 +79,10 @@ if {[file exists $hook]} {
 # again after the ECO, so hold keeps 10 ps of margin (with 6 ps, two scan
 # paths in the collector came out at -0.5 ps in top-route-06) and slew and
 # capacitance 20% for wires that come out longer the second time. Setup
-# keeps 15 ps, since the new route moved it by about 20 ps.
+# keeps 25 ps, since the new route moved it by up to 25 ps (top-route-06:
+# llr_ready into u_port_out.data2, from +15 to -9.5 ps at SS).
 set hold_margin 10
-set setup_margin 15
+set setup_margin 25
 set electrical_margin 20
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 if {$mode ne "shift"} {
