@@ -171,3 +171,12 @@ them has run. Areas are die areas.
      - 0 (sign-off, windows over all six partitions)
      - 111,686
      - ``top-route-05.rst``
+   * - top-route-06
+     - strip branches, clock nets in the ECO route, sign-off timing groups only
+     - -24.6 (capture, reset bypass); -9.5 (func, SS)
+     - -55.9 (func, SS)
+     - -0.5 (FF, collector scan)
+     - 0
+     - not run
+     - 111,686
+     - ``top-route-06.rst``
