@@ -39,11 +39,14 @@ $(addprefix verdict-,$(TOP_CHECKS)): part-final top-final
 # the GDS that the top merges, so the partition's run comes first.
 verdict-signoff-top: verdict-signoff-part
 
+# RECORD=--record writes both levels' figures to runs/signoff.csv.
+RECORD ?=
+
 verdict-signoff-part:
-	flow/run_check signoff-part signoff run signoff/bcjr_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_part
+	flow/run_check signoff-part signoff run signoff/bcjr_part.toml $(RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_part
 
 verdict-signoff-top:
-	flow/run_check signoff-top signoff run signoff/bcjr_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_top
+	flow/run_check signoff-top signoff run signoff/bcjr_top.toml $(RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_top
 
 verdict-check-%:
 	flow/run_check check-$* $(MAKE) --no-print-directory check-$*
