@@ -123,6 +123,13 @@ foreach mux [$block getInsts] {
 # a buffer among the leaves, and delay at the feed's input that brings the
 # strip's mean arrival to within 30 ps before the core mean. The ECO stage
 # trims that delay on the extracted wires.
+# The global router never takes a net over a partition, so the feed's wire
+# runs down the partition's edge: 204 um in top-route-07 against the 91 um
+# straight down that the tree stage estimated, and the strip came 49 ps
+# after the core mean where the estimate had it 16 ps before. So the feed
+# buffer sits in the spine above the nearer edge of the partition over the
+# strip, which puts the estimate on the route, and both buffers are BUFx24,
+# since their wires set most of the branch's delay.
 set strip_top inf
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -170,7 +177,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set feed_cell [cell_name BUFx12 $first_vt]
+set feed_cell [cell_name BUFx24 $first_vt]
 set strips {}
 dict for {mux_name leaves} $strip_leaves {
   regexp {u_clock_mux_([a-z0-9_]+)\.u_mux} $mux_name -> root
@@ -205,15 +212,24 @@ dict for {mux_name leaves} $strip_leaves {
   $strip_buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $strip_buffer setPlacementStatus PLACED
 
-  # feed buffer in the spine above, on the mux output
+  # feed buffer in the spine above the partition's nearer edge, on the mux output
   lassign [center $mux] mux_x mux_y
+  set feed_x $x
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west [expr {[$box xMin] / $dbu}]
+    set east [expr {[$box xMax] / $dbu}]
+    if {[$box yMin] / $dbu > $strip_top + 1.0 || $x < $west || $x > $east} continue
+    set feed_x [expr {$x - $west < $east - $x ? $west : $east}]
+  }
   set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] strip_feed_$root]
   set feed_net [odb::dbNet_create $block strip_feed_${root}_net]
   $feed_net setSigType CLOCK
   [$feed_buffer findITerm Y] connect $feed_net
   [$strip_buffer findITerm A] connect $feed_net
   [$feed_buffer findITerm A] connect [[$mux findITerm Y] getNet]
-  $feed_buffer setLocation [expr {round($x * $dbu)}] [expr {round($mux_y * $dbu)}]
+  $feed_buffer setLocation [expr {round($feed_x * $dbu)}] [expr {round($mux_y * $dbu)}]
   $feed_buffer setPlacementStatus PLACED
 
   # Spine buffers left without a load go, up to the tree's own nets.
@@ -233,7 +249,7 @@ dict for {mux_name leaves} $strip_leaves {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
-  dict set strips $root [list $x $y $strip_pins [llength $leaves]]
+  dict set strips $root [list $feed_x $y $strip_pins [llength $leaves]]
 }
 
 # stated insertion
