@@ -51,6 +51,19 @@ timing groups::
     OPEN  electrical  slew/func/SS 6 pins, worst _17899_/D 384 ps (26 pins, 447 ps before)
     FAIL  clocks  port_skew, above
 
+Flat timing (``tests/flat/run_flat.sh``, func and shift at SS and FF)
+passes func at both corners, with +2.4 ps of hold at FF where
+top-route-05 read -29.6 ps at the sample inputs. Shift still misses hold
+from the AHB inputs into the register file (-8.9 ps at SS from
+``ahb_hwdata[4]``, -7.0 ps at FF), which the shift session's margin did not
+cover yet, and from the same two collector scan paths (-0.5 ps)::
+
+    mode     corner     setup         TNS  count      hold         THS  count
+    func     SS       16.0         0.0      0      41.4         0.0      0
+    func     FF      206.5         0.0      0       2.4         0.0      0
+    shift    SS      356.8         0.0      0      -8.9       -34.4      9
+    shift    FF      612.6         0.0      0      -7.0       -27.4     14
+
 The six slews are spine nets of 170 to 195 um driven by a BUFx2 or BUFx3
 (``place1481`` at x = 119 um to ``_17899_`` at x = 312 um), which the
 detailed route put partly on M2.
@@ -63,4 +76,5 @@ leaves and keeps the clock nets and the repair on global routes. The repair
 runs at least once, with 25% margin and no net over 150 um unbuffered; on
 this run's ECO database it inserts 464 buffers on 399 nets. The ECO keeps
 25 ps of setup and 10 ps of hold margin, and the capture session repairs
-the reset bypass against a bound 40 ps tighter.
+the reset bypass against a bound 40 ps tighter. The shift session's input
+margin covers each group's functional inputs as well as its scan inputs.
