@@ -180,3 +180,12 @@ them has run. Areas are die areas.
      - not run
      - 111,686
      - ``top-route-06.rst``
+   * - top-route-07
+     - RTL fixes, one strip buffer, flow report only
+     - -270.8 (flow, SS, llr_ready through shift hold buffers)
+     - -45,508 (flow)
+     - -1.0 (FF, flow)
+     - 0
+     - not run
+     - 111,686
+     - ``top-route-07.rst``
