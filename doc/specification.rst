@@ -602,24 +602,44 @@ repeaters every 80 um on long shift clock nets. Scan links between roots
 of one group are then ordinary hold paths.
 
 The port strip lies under the south row, where the tree builder can only
-reach it through a plain channel or over a partition on M7. Left to itself
-it drove the strip's leaf buffers from a spine buffer over some 90 um, and
+reach it through a plain channel or the edge of a partition, since the
+global router never crosses a partition, not even on M7. Left to itself it
+drove the strip's leaf buffers from a spine buffer over some 90 um, and
 the routed strip was clocked 100 ps after the mean of the core registers,
 which broke the port register skew and the port inputs' hold. The clock
-tree stage gives the strip a feed of its own from its root mux: a buffer in
-the spine right above the strip, one wire down, and a buffer among the
-strip's leaf buffers, with delay at the feed's input that brings the
-strip's mean arrival to within 30 ps before the core mean. The same stage
-removes a copy of a decode gate that placement may make (it would carry no
-generated clock) and places each root mux's select inverter beside its mux.
+tree stage gives the strip a feed of its own from its root mux: a BUFx24
+in the spine above the nearer edge of the partition over the strip, one
+wire down that edge and along the strip, and a BUFx24 among the strip's
+leaf buffers. With the feed there the stage's estimate follows the route
+that the wire will take. Delay at the feed's input brings the strip's mean
+arrival to within 30 ps before the core mean. The same stage removes a
+copy of a decode gate that placement may make (it would carry no generated
+clock) and places each root mux's select inverter beside its mux.
 
 The top is closed by an ECO on its routed database, one sign-off mode a
 session (func, capture, shift), on extracted parasitics: the mode's
-constraints are read, slew and hold are repaired, setup as well outside
-shift with 15 ps of margin, and the changed cells are legalized with the
-others held in place. The func session first trims the strip feed's delay
-so that the strip's mean clock arrival is within 15 ps of the core mean on
-the extracted wires. The database is then routed again as a whole.
+constraints are read, slew and hold are repaired with 10 ps of hold
+margin, setup as well outside shift with 25 ps of margin, and the changed
+cells are legalized with the others held in place. The func session first
+trims the strip feed's delay so that the strip's mean clock arrival is
+within 15 ps of the core mean on the extracted wires. Each session's hold
+repair counts the inputs into top registers from the earlier of the top's
+mean clock arrival and that of the partitions' flops, with 20 ps more
+margin: the sample inputs in func, and the AHB, sample and top scan inputs
+in shift. Flat timing counts every partition flop in the mean, and a
+shift group's partitions run up to 50 ps ahead of its top registers.
+``llr_ready`` is left at the common margin, since its setup into the
+output registers is the tightest path at SS. The capture session repairs
+the test mode reset bypass to ``llr_valid`` and ``smp_ready`` against a
+bound 40 ps tighter than the constraints'.
+
+The database is then routed again as a whole, with the constraints read
+so that the clock tree keeps to M4 and above. Between global and detailed
+routing, slew and capacitance are repaired on the global routes'
+parasitics with 25% of margin and no net longer than 150 um unbuffered,
+and the changed nets are routed again. A long net from the port strip to
+the spine runs round a partition, up to 2.3 times its straight length, so
+a repair on estimated wires leaves it too weak.
 
 Power
 -----
