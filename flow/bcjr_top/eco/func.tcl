@@ -42,6 +42,78 @@ proc strip_offset {pins_wanted} {
   return [expr {($sum / $count - [dict get $means SS]) * 1e12}]
 }
 
+# strip registers left on the spine's tree
+# The tree builder can hang a strip register straight on a spine buffer,
+# which the clock tree stage's feed does not catch: in top-route-08
+# u_port_in.port_data[0] sat alone on a level-3 buffer 165 um away, with
+# 146 ps of clock slew at TT against 60. Such a register moves to the
+# nearest leaf buffer of its root's strip, and a spine buffer left without
+# a load goes.
+proc root_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_clock_mux_([a-z0-9_]+)\.u_mux$} [$inst getName] -> root]} {
+      return $root
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+}
+
+set strip_top inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin] / $dbu)}]
+  }
+}
+set strays 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getBBox] yMax] / $dbu > $strip_top} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set old_net [$clock getNet]
+  set driver [[$old_net getFirstOutput] getInst]
+  if {[[$driver getBBox] yMin] / $dbu < $strip_top} continue
+  set root [root_of $old_net]
+  set strip_net [$block findNet strip_clock_${root}_leaves]
+  if {$strip_net eq "NULL"} continue
+  set best {}
+  set best_distance inf
+  foreach leaf [$strip_net getITerms] {
+    if {![$leaf isInputSignal]} continue
+    set box [[$leaf getInst] getBBox]
+    set distance [expr {abs([$box xMin] - [[$inst getBBox] xMin]) / $dbu}]
+    if {$distance < $best_distance} {
+      set best [$leaf getInst]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  release_wires [list $inst $driver]
+  $clock disconnect
+  $clock connect [[$best findITerm Y] getNet]
+  incr strays
+  puts [format "eco: %s moves from %s to strip leaf %s (%.1f um away)" [$inst getName] [$driver getName] [$best getName] $best_distance]
+  set loads 0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "eco: $strays strip registers moved off the spine's tree"
+
 set handle [open $reports/eco_strip.rpt w]
 foreach net [$block getNets] {
   if {![regexp {^strip_clock_([a-z0-9_]+)_leaves$} [$net getName] -> root]} continue
