@@ -11,7 +11,9 @@ The block is not signed off. The figures in these notes come from run
 top-route-05 (the top, ``make top-final`` and its sign-off run) and run
 part-route-06 (the partition, SIGNOFF PASS), unless a table names another
 run. They will be updated with the run that signs the block off. What is
-still open is listed under Known limitations.
+still open is listed under Known limitations, from the later run
+top-route-08. The insertion delays and drop tables below have not been
+measured again on top-route-08.
 
 Outline and pins
 ----------------
@@ -500,33 +502,20 @@ the final layout, so the files read without it.
 Known limitations
 -----------------
 
-The sign-off run of top-route-05 and the own checks of the same
-``make signoff`` run report the following as failing or open.
+The sign-off run of top-route-08 and the own checks of the same
+``make signoff`` run report the following as failing or open. Setup and
+hold are met in every mode at SS and FF (+8.7 ps and +3.6 ps), every slew
+and capacitance limit is met, and flat timing of the whole block passes.
 
-- Hold misses at FF by 16.6 ps in func and capture, at 127 of 6,448
-  endpoints (1.18 ns in all). Every one is a sample port input into the
-  port strip's input register, the worst ``smp_data[66]``.
-- Slews reach 447 ps against 320 ps at 26 pins at SS (10 at FF) in every
-  mode. All of them are on data nets, among them the buffers of long spine
-  routes (``spine_data[17]``, ``[26]``, ``[82]`` and ``[92]``), the
-  repeaters that carry the sample beat from the port strip to the spine
-  (``head_data``) and the output buffers of ``smp_ready`` and
-  ``scan_out[124]``.
+- One clock pin, ``u_port_in.port_data[0]/CLK``, sees 146 ps of slew at
+  TT against 60 ps. The tree builder hung this strip register alone on a
+  spine buffer 165 um away. The ECO now moves such a register onto the
+  strip's own leaf buffers (top-route-09).
 - The sign-off drop of the top's grid at the workload is 3.63% on VDD and
   3.67% on VSS, against the top's share of 2.0%. The solver lumps each
   partition's current at the centres of its pin shapes, so the row is open
   as a limitation of the tool (section Power). The own check, which
   spreads that current, reads 1.458% and 1.261%.
-- The top has no row in ``runs/signoff.csv`` yet. Its figures are
-  recorded there once a whole run of the top passes.
-- The project's flat timing of the whole block (``make
-  check-flat-timing``) meets setup in every mode but misses hold at input
-  ports. In func and capture it reads the sample port inputs at -29.6 ps
-  (FF, 127 endpoints). In shift it reads -30.8 ps at SS (8 endpoints) and
-  -10.5 ps at FF (9 endpoints), from ``scan_in[166]`` and ``scan_in[168]``
-  into the first flops of their chains and from ``ahb_hwdata`` into the
-  register file. Sign-off's shift mode reads a worst hold slack of
-  +8.9 ps at SS and +0.4 ps at FF.
 - The SRAM views are typical only, so every timing and power figure that
   includes them is an estimate.
 

@@ -492,17 +492,17 @@ counter and the reset synchronizers, which test mode bypasses from the
 reset pins.
 
 The chain count follows from the smallest group of top flops. At
-placement the top holds 200 scan flops in group A, 571 in B and 1,944 in
+placement the top holds 200 scan flops in group A, 574 in B and 1,944 in
 C, and a partition 5,462. A chain of group A cannot be longer than 200, so
 every chain must be at most 1.1 x 200. That gives one chain in group A,
-three in B (190 and 191 flops), ten in C (194 and 195) and 27 in each
-partition (202 and 203), 176 chains from 190 to 203 flops. The partition
+three in B (191 and 192 flops), ten in C (194 and 195) and 27 in each
+partition (202 and 203), 176 chains from 191 to 203 flops. The partition
 can grow by 3.3% before it needs a 28th chain. The scan ports are
 therefore 27 wide at the partition and 176 at the top: partition ``p``
 takes top bits ``27p`` to ``27p+26``, and the top's own chains bits 162
 (A), 163 to 165 (B) and 166 to 175 (C).
 
-Whole groups, partitions included, hold 11,124 (A), 11,495 (B) and 12,868
+Whole groups, partitions included, hold 11,124 (A), 11,498 (B) and 12,868
 (C) flops. Group C is 16% above A because the collector's queues sit in
 it.
 

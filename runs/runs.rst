@@ -189,3 +189,12 @@ them has run. Areas are die areas.
      - not run
      - 111,686
      - ``top-route-07.rst``
+   * - top-route-08
+     - strip feed above the partition's edge, whole ``make signoff``
+     - +8.7 (sign-off, SS)
+     - 0
+     - +3.6 (FF, sign-off)
+     - 0
+     - 0 (sign-off, windows over all six partitions)
+     - 111,686
+     - ``top-route-08.rst``
