@@ -70,6 +70,18 @@ wire, down the partition's edge). The run was made with
 IR drop reads as in top-route-05 and stays a ``tool:`` row; the own check
 reads 1.458% and 1.261% in func and 0.619% and 0.711% in shift.
 
+With those three rows removed from ``signoff/pending`` and a row for the
+clock pin added, a partial run on the same database
+(``signoff run --only slack,electrical,clocks,record,ir,power``) reads::
+
+    PASS  power        4 of 4 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  electrical   19 of 19 items passed
+    OPEN  clocks       24 of 27 items passed
+    OPEN  ir           0 of 2 items passed
+    PASS  record       5 of 5 items passed
+    SIGNOFF PARTIAL bcjr_top (not signed off): 4 passed; open: ir, clocks
+
 Flat timing (``runs/flat_timing.txt``) meets setup and hold in every mode
 at SS and FF with every endpoint constrained: hold +2.7 ps at FF in func
 and capture (-29.6 ps in top-route-05) and +5.6 ps in shift (-30.8 ps).
