@@ -510,7 +510,8 @@ and capacitance limit is met, and flat timing of the whole block passes.
 - One clock pin, ``u_port_in.port_data[0]/CLK``, sees 146 ps of slew at
   TT against 60 ps. The tree builder hung this strip register alone on a
   spine buffer 165 um away. The ECO now moves such a register onto the
-  strip's own leaf buffers (top-route-09).
+  strip's own leaf buffers, and in top-route-09 every clock pin is at
+  most 51.8 ps (sign-off's timing groups only).
 - The sign-off drop of the top's grid at the workload is 3.63% on VDD and
   3.67% on VSS, against the top's share of 2.0%. The solver lumps each
   partition's current at the centres of its pin shapes, so the row is open

@@ -198,3 +198,12 @@ them has run. Areas are die areas.
      - 0 (sign-off, windows over all six partitions)
      - 111,686
      - ``top-route-08.rst``
+   * - top-route-09
+     - strip registers off the spine's tree, sign-off timing groups only
+     - +29.5 (sign-off, SS)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - not run
+     - 111,686
+     - ``top-route-09.rst``
