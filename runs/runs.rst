@@ -199,11 +199,11 @@ them has run. Areas are die areas.
      - 111,686
      - ``top-route-08.rst``
    * - top-route-09
-     - strip registers off the spine's tree, sign-off timing groups only
+     - strip registers off the spine's tree, whole ``make signoff``: open on the solver's IR row alone
      - +29.5 (sign-off, SS)
      - 0
      - +6.9 (FF, sign-off)
      - 0
-     - not run
+     - 0 (sign-off, six partitions)
      - 111,686
      - ``top-route-09.rst``

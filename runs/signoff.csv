@@ -13,16 +13,16 @@ bcjr_part,synth_cells,40128
 bcjr_part,timed_endpoints,33934
 bcjr_part,wire_length_um,213703
 bcjr_top,bench_steps_per_kcycle,5997
-bcjr_top,cell_area_um2,2791.78
+bcjr_top,cell_area_um2,2791.08
 bcjr_top,core_area_um2,108525
 bcjr_top,die_area_um2,111686
 bcjr_top,excepted_endpoints,2968
 bcjr_top,exceptions,26
-bcjr_top,hold_slack_ns,0.003601
+bcjr_top,hold_slack_ns,0.006944
 bcjr_top,max_delays_ns,1
 bcjr_top,period_ns,1.111
-bcjr_top,power_mw,278.574
-bcjr_top,setup_slack_ns,0.008668
+bcjr_top,power_mw,278.568
+bcjr_top,setup_slack_ns,0.029451
 bcjr_top,synth_cells,11944
 bcjr_top,timed_endpoints,20733
-bcjr_top,wire_length_um,323651
+bcjr_top,wire_length_um,323447
