@@ -240,21 +240,25 @@ def main():
             found = re.match(r"^drop (func|own|shift) (VDD|VSS)\s+([0-9.]+)", line)
             if found:
                 partition[(found.group(1), found.group(2))] = float(found.group(3))
-        lines += ["", "top and partition drops added (top share 2.0%, partition 0.4%); func is sign-off's, own the own check's",
-                  f"{'mode':<7}{'rail':<6}{'top':>8}{'part':>8}{'sum':>8}{'x 1.25':>9}  verdict"]
-        for mode in ("func", "own", "shift"):
+        lines += ["", "top and partition drops added (top share 2.0%, partition 0.4%)",
+                  "  func: sign-off at both levels. own: the own check at both levels.",
+                  "  stand-in: the top's own check with the partition's sign-off drop, in place of",
+                  "  the solver's top row while that row is open.",
+                  f"{'mode':<9}{'rail':<6}{'top':>8}{'part':>8}{'sum':>8}{'x 1.25':>9}  verdict"]
+        rows = (("func", "func", "func"), ("own", "own", "own"), ("stand-in", "own", "func"), ("shift", "shift", "shift"))
+        for label, top_mode, part_mode in rows:
             for rail in ("VDD", "VSS"):
-                if (mode, rail) not in partition:
-                    fail(f"{args.partition} has no {mode} drop for {rail}")
-                top = drops[(mode, rail)]
-                part = partition[(mode, rail)]
+                if (part_mode, rail) not in partition:
+                    fail(f"{args.partition} has no {part_mode} drop for {rail}")
+                top = drops[(top_mode, rail)]
+                part = partition[(part_mode, rail)]
                 total = top + part
                 verdict = "within 2.4% (3% at 1.25 x)" if total <= 2.4 else "over 2.4% (3% at 1.25 x)"
                 if top > 2.0:
                     verdict += ", top over its 2.0%"
                 if part > 0.4:
                     verdict += ", partition over its 0.4%"
-                lines.append(f"{mode:<7}{rail:<6}{top:>7.3f}%{part:>7.3f}%{total:>7.3f}%{total * 1.25:>8.3f}%  {verdict}")
+                lines.append(f"{label:<9}{rail:<6}{top:>7.3f}%{part:>7.3f}%{total:>7.3f}%{total * 1.25:>8.3f}%  {verdict}")
 
     lines += ["", "maps (worst drop in red, no drop in blue, scale bar beneath)"]
     if args.partition:
