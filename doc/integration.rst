@@ -8,12 +8,9 @@ alone. The partition's own views are delivered as well, because the top's
 timing views and netlist refer to it.
 
 The block is not signed off. The figures in these notes come from run
-top-route-05 (the top, ``make top-final`` and its sign-off run) and run
+top-route-09 (the top, its whole ``make signoff`` run) and run
 part-route-06 (the partition, SIGNOFF PASS), unless a table names another
-run. They will be updated with the run that signs the block off. What is
-still open is listed under Known limitations, from the later run
-top-route-08. The insertion delays and drop tables below have not been
-measured again on top-route-08.
+run. What is still open is listed under Known limitations.
 
 Outline and pins
 ----------------
@@ -112,12 +109,13 @@ are stopped at the clock root muxes by case analysis on ``test_mode`` and
 ``scan_en``.
 
 The insertion delay from each clock pin to the registers is given below,
-without derates. The top's rows were measured in OpenSTA on the final
-database of top-route-05 with the func constraints. The partition's row
-is what its timing view states (``min_clock_tree_path`` and
-``max_clock_tree_path``). The partition's ``clk`` pin is reached from
-``clk_core`` after 446 to 483 ps at SS, 340 to 369 ps at TT and 279 to
-304 ps at FF, and the partition adds its own delay from that pin.
+without derates, as ``make insertion-report`` measures it in OpenSTA on
+the final database of top-route-09 with the func constraints, one corner
+a session (``runs/insertion_delay.txt``). The partition's row is what its
+timing view states (``min_clock_tree_path`` and ``max_clock_tree_path``).
+The partition's ``clk`` pin is reached from ``clk_core`` after 406 to
+441 ps at SS, 309 to 341 ps at TT and 254 to 283 ps at FF, and the
+partition adds its own delay from that pin.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -127,28 +125,29 @@ is what its timing view states (``min_clock_tree_path`` and
      - TT
      - FF
    * - ``clk_core`` (top registers)
-     - 620 to 755
-     - 467 to 583
-     - 381 to 485
+     - 587 to 705
+     - 442 to 539
+     - 361 to 446
    * - ``clk_fabric``
-     - 146 to 170
-     - 105 to 125
-     - 83 to 101
-   * - ``scan_clk`` (shift clock counter)
-     - 87 to 95
-     - 63 to 68
-     - 51 to 54
+     - 140 to 157
+     - 101 to 115
+     - 80 to 92
+   * - ``scan_clk`` (shift clock counter, rising edge)
+     - 86 to 88
+     - 61 to 62
+     - 48 to 49
    * - ``clk`` of ``bcjr_part``
      - 179 to 248
      - 133 to 188
      - 107 to 154
 
-In shift the mean register arrival of the three groups is 677 ps (A),
-726 ps (B) and 952 ps (C) at SS, measured by sign-off.
+In shift the mean arrival at the port registers of the three groups is
+670 ps (A), 804 ps (B) and 931 ps (C) at SS, as sign-off's port skew
+check reads it.
 
 The port budgets in the constraints count from the clock edge at one
 reference register near the mean register arrival of each clock (for
-``clk_core`` the mean is 701 ps after the pin at SS). An integrator who
+``clk_core`` the port registers' mean is 659 ps after the pin at SS). An integrator who
 times the block from its pins must add that latency to the budgets. The
 reset pins and ``scan_in`` count from the ideal clock edge instead.
 
@@ -383,19 +382,19 @@ pad, 224 points for VDD and 240 for VSS.
      - current per rail
      - mean per bump
    * - workload (func), top cells and six partitions
-     - 278.4 mW
+     - 278.6 mW
      - 398 mA
      - 18.1 mA
    * - 1.25 times the workload
-     - 348.0 mW
+     - 348.2 mW
      - 497 mA
      - 22.6 mA
    * - shift, half the flops toggling
-     - 106.3 mW
-     - 152 mA
+     - 107.0 mW
+     - 153 mA
      - 6.9 mA
 
-The workload row is the top's sign-off power (run top-route-05), which
+The workload row is the top's sign-off power (run top-route-09), which
 counts each partition copy at the 44.85 mW of the partition's own sign-off
 run. The shift row is from the project's own drop check, which counts each
 partition at 14.30 mW. The SRAMs are counted at 1.2 mW per 128x64 and
@@ -427,20 +426,20 @@ each level's drop with its map, and the sum, into ``runs/ir``.
      - 1.479%
    * - shift
      - VDD
-     - 0.675%
+     - 0.616%
      - 0.300%
-     - 0.975%
+     - 0.916%
    * - shift
      - VSS
-     - 0.679%
+     - 0.711%
      - 0.306%
-     - 0.985%
+     - 1.017%
 
 The top's drops are from the project's own check (``make check-ir-top``)
-on the database of top-route-05. It spreads each partition's current over
+on the database of top-route-09. It spreads each partition's current over
 sinks on the via landings of its M6 supply pins, 240 to 257 for each net.
 In func it counts each partition at 66.26 mW, its own vectorless run with
-every flop toggling at 0.5 a core cycle, so the top is taken at 418.1 mW
+every flop toggling at 0.5 a core cycle, so the top is taken at 418.8 mW
 and the figure is an upper bound at the workload. The partition's
 functional drop is from its sign-off run at 44.85 mW, and its shift drop
 from the own check (``make check-ir-part``). The own check's functional
@@ -502,21 +501,25 @@ the final layout, so the files read without it.
 Known limitations
 -----------------
 
-The sign-off run of top-route-08 and the own checks of the same
-``make signoff`` run report the following as failing or open. Setup and
-hold are met in every mode at SS and FF (+8.7 ps and +3.6 ps), every slew
-and capacitance limit is met, and flat timing of the whole block passes.
+The whole ``make signoff`` run of top-route-09 passes every own check,
+signs the partition off, and leaves the top open on one item. Setup and
+hold are met in every mode at SS and FF (+29.5 ps and +6.9 ps), every
+slew and capacitance limit and the 60 ps clock pin slew are met, DRC and
+LVS pass over the six partitions, and flat timing of the whole block
+passes (+32.3 ps and +4.0 ps).
 
-- One clock pin, ``u_port_in.port_data[0]/CLK``, sees 146 ps of slew at
-  TT against 60 ps. The tree builder hung this strip register alone on a
-  spine buffer 165 um away. The ECO now moves such a register onto the
-  strip's own leaf buffers, and in top-route-09 every clock pin is at
-  most 51.8 ps (sign-off's timing groups only).
 - The sign-off drop of the top's grid at the workload is 3.63% on VDD and
   3.67% on VSS, against the top's share of 2.0%. The solver lumps each
   partition's current at the centres of its pin shapes, so the row is open
   as a limitation of the tool (section Power). The own check, which
   spreads that current, reads 1.458% and 1.261%.
+- The two drop models disagree inside the partition as well. The own
+  check's vectorless run of the partition, every flop toggling at 0.5 a
+  core cycle (66.26 mW), reads 1.348% and 1.377%, where the solver reads
+  0.234% at the workload's 44.85 mW. Scaled linearly to the workload's
+  power, the own check would read about 0.9%, four times the solver. The
+  partition is judged by the solver, so its 0.4% share rests on that
+  model.
 - The SRAM views are typical only, so every timing and power figure that
   includes them is an estimate.
 
