@@ -513,13 +513,13 @@ passes (+32.3 ps and +4.0 ps).
   partition's current at the centres of its pin shapes, so the row is open
   as a limitation of the tool (section Power). The own check, which
   spreads that current, reads 1.458% and 1.261%.
-- The two drop models disagree inside the partition as well. The own
-  check's vectorless run of the partition, every flop toggling at 0.5 a
-  core cycle (66.26 mW), reads 1.348% and 1.377%, where the solver reads
-  0.234% at the workload's 44.85 mW. Scaled linearly to the workload's
-  power, the own check would read about 0.9%, four times the solver. The
-  partition is judged by the solver, so its 0.4% share rests on that
-  model.
+- The two drop models differ inside the partition. The own check's
+  vectorless run (every flop toggling at 0.5 a core cycle) puts 61.9 mW
+  into the logic, three times the workload's 20.5 mW, and reads 1.348%
+  and 1.377% in the logic. The solver reads 0.234% at the workload, with
+  its worst point at the sample buffer's SRAM. The partition's 0.4% share
+  is judged by the solver at the workload's activity, and no run has
+  measured the partition's drop at a higher logic activity.
 - The SRAM views are typical only, so every timing and power figure that
   includes them is an estimate.
 
