@@ -7,10 +7,11 @@ into the top's GDS and netlists, so an integrator places ``bcjr_top``
 alone. The partition's own views are delivered as well, because the top's
 timing views and netlist refer to it.
 
-The block is not signed off. The figures in these notes come from run
-top-route-09 (the top, its whole ``make signoff`` run) and run
-part-route-06 (the partition, SIGNOFF PASS), unless a table names another
-run. What is still open is listed under Known limitations.
+The block is not signed off. The figures in these notes come from
+release 1.0, one ``make signoff`` of a fresh clone, whose databases are
+equal to those of runs top-route-09 (the top) and part-route-06 (the
+partition, SIGNOFF PASS), unless a table names another run. What is still
+open is listed under Known limitations.
 
 Outline and pins
 ----------------
@@ -501,7 +502,7 @@ the final layout, so the files read without it.
 Known limitations
 -----------------
 
-The whole ``make signoff`` run of top-route-09 passes every own check,
+The ``make signoff`` run of release 1.0 passes every own check,
 signs the partition off, and leaves the top open on one item. Setup and
 hold are met in every mode at SS and FF (+29.5 ps and +6.9 ps), every
 slew and capacitance limit and the 60 ps clock pin slew are met, DRC and

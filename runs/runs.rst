@@ -207,3 +207,12 @@ them has run. Areas are die areas.
      - 0 (sign-off, six partitions)
      - 111,686
      - ``top-route-09.rst``
+   * - release-1.0
+     - fresh clone, ``make signoff``, views and release runs: partition SIGNOFF PASS, top open on the solver's IR row alone
+     - +29.5 (sign-off, SS)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0 (sign-off, six partitions)
+     - 111,686
+     - ``release-1.0.rst``
