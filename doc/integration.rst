@@ -512,7 +512,8 @@ passes (+32.3 ps and +4.0 ps).
 - The sign-off drop of the top's grid at the workload is 3.63% on VDD and
   3.67% on VSS, against the top's share of 2.0%. The solver lumps each
   partition's current at the centres of its pin shapes, so the row is open
-  as a limitation of the tool (section Power). The own check, which
+  as a limitation of the tool (section Power). At the top's own cells
+  the same run reads at most 1.40% and 1.25%. The own check, which
   spreads that current, reads 1.458% and 1.261%.
 - The two drop models differ inside the partition. The own check's
   vectorless run (every flop toggling at 0.5 a core cycle) puts 61.9 mW

@@ -249,7 +249,10 @@ What is open
 - ``bcjr_top:ir``: the solver reads 3.63% (VDD) and 3.67% (VSS) at the
   workload against the top's 2.0%. It takes each partition's current at
   the centre of each of its M6 pin shapes, so each partition's 44.85 mW
-  enters the top's grid along one column. ``make check-ir-top`` spreads
+  enters the top's grid along one column. At the top's own cells the
+  same run reads at most 1.40% (VDD) and 1.25% (VSS), from its voltage
+  files (``ir/VDD.voltage.csv``), so only the six partition nodes exceed
+  the 2.0%. ``make check-ir-top`` spreads
   that current over the via landings of the pins and reads 1.458% and
   1.261% with each partition at its vectorless 66.26 mW. Added to the
   partition's sign-off drop, the block reads 1.692% and 1.479% against
