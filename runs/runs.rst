@@ -216,3 +216,12 @@ them has run. Areas are die areas.
      - 0 (sign-off, six partitions)
      - 111,686
      - ``release-1.0.rst``
+   * - top-ir-01
+     - release 1.0's database with M7 straps at each partition's middle column, sign-off's IR group only: 2.25% and 2.32%, flow not changed
+     -
+     -
+     -
+     -
+     - not run
+     - 111,686
+     - ``top-ir-01.rst``
