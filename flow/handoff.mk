@@ -75,9 +75,23 @@ check-views: check-views-part check-views-top
 
 check-views-part: $(bcjr_part_HANDOFF_VIEWS) tests/views/check_views.tcl
 	$(call views_check,bcjr_part)
+	cmp $(HANDOFF)/bcjr_part/bcjr_part.lef $(PART_OUT)/views/bcjr_part.lef
 
 check-views-top: $(bcjr_top_HANDOFF_VIEWS) $(bcjr_part_HANDOFF_VIEWS) tests/views/check_views.tcl
 	$(call views_check,bcjr_top)
+
+# supply pin pieces
+# The partition's abstract against the uncut one that the same session
+# wrote, then the same check with one piece removed, which must fail. The
+# hand-off abstract must equal the one the top was built on.
+.PHONY: check-pin-pieces
+check-pin-pieces: $(PART_OUT)/views/final.done
+	$(PYTHON) tests/views/check_pieces.py $(PART_OUT)/views/bcjr_part_whole.lef $(PART_OUT)/views/bcjr_part.lef
+	@if FAULT=piece $(PYTHON) tests/views/check_pieces.py $(PART_OUT)/views/bcjr_part_whole.lef $(PART_OUT)/views/bcjr_part.lef > $(PART_OUT)/reports/pieces_fault.log 2>&1; then \
+	  echo "check-pin-pieces: the planted fault piece was not found, see $(PART_OUT)/reports/pieces_fault.log"; exit 1; \
+	else \
+	  echo "check-pin-pieces: planted fault piece found"; grep -m1 '^FAIL' $(PART_OUT)/reports/pieces_fault.log; \
+	fi
 
 # IR reports
 # One report of each level from its sign-off run and the own check in func

@@ -2,7 +2,7 @@
 
 CHECKS := $(BUILD)/checks
 export CHECKS
-OWN_CHECKS := check-bumps check-flat-timing \
+OWN_CHECKS := check-bumps check-flat-timing check-pin-pieces \
   check-ir-part check-ir-top \
   check-layout-part check-layout-top \
   check-scan-part check-scan-top check-chains-part check-chains-top \
@@ -15,7 +15,7 @@ SIGNOFF_CHECKS := signoff-part signoff-top $(OWN_CHECKS)
 # the run afterwards. The checks of a level start once that level's final
 # stage is built, so with make -j the partition's checks run while the top
 # is still being routed.
-PART_CHECKS := signoff-part check-ir-part check-layout-part \
+PART_CHECKS := signoff-part check-pin-pieces check-ir-part check-layout-part \
   check-scan-part check-chains-part check-floorplan-part \
   check-depth check-xprop check-crossing check-states8 check-overflow \
   check-format-error check-commit-reset

@@ -52,6 +52,80 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# V6 arrays onto the partitions
+# The partition's supply pins come in pieces, one for each V5 landing, and
+# pdngen fits each array into one piece. Where a cut between two pieces
+# runs under an M7 strap, the array loses columns, so each such array is
+# replaced by the full array of the crossing. The M6 strap under it is
+# whole in the partition's layout.
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getBBox]
+  }
+}
+
+proc over_partition {x y} {
+  foreach box $::partitions {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set v6_arrays {}
+set full_via ""
+set full_cuts 0
+foreach net_name {VDD VSS} {
+  set m7_straps($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] eq "M7"} {
+          lappend m7_straps($net_name) [list [$box xMin] [$box xMax]]
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} continue
+      lassign [$box getViaXY] x y
+      if {![over_partition $x $y]} continue
+      set params [$via getViaParams]
+      set cuts [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
+      lappend v6_arrays [list $net_name $swire $box $x $y $cuts]
+      if {$cuts > $full_cuts} {
+        set full_cuts $cuts
+        set full_via $via
+      }
+    }
+  }
+}
+
+set widened 0
+set total_cuts 0
+foreach array $v6_arrays {
+  lassign $array net_name swire box x y cuts
+  if {$cuts < $full_cuts} {
+    set strap ""
+    foreach span $m7_straps($net_name) {
+      if {[lindex $span 0] <= $x && [lindex $span 1] >= $x} {
+        set strap $span
+      }
+    }
+    if {$strap eq ""} {
+      error "no $net_name M7 strap over the V6 array at $x $y"
+    }
+    set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $full_via $centre $y STRIPE
+    incr widened
+  }
+  incr total_cuts $full_cuts
+}
+puts "V6 onto the partitions: [llength $v6_arrays] arrays, $total_cuts cuts, $widened widened to [$full_via getName]"
+
 # bumps
 # The feed points go to a [power] table for the sign-off configuration.
 source $::env(LEVEL_DIR)/bumps.tcl

@@ -29,5 +29,15 @@ if {$stage eq "3_place"} {
   read_spef $out_dir/$stage.spef
 }
 
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_abstract_lef -bloat_occupied_layers $views/${design}_whole.lef
+
+# supply pins in pieces
+# The supply pins are cut into one piece for each V5 landing of the M5
+# straps on them, so that a tool that takes a block's current at the centre
+# of each pin shape spreads it as the partition's grid does. The uncut
+# abstract stays beside it for the views check.
+source [file dirname [info script]]/pin_pieces.tcl
+file copy -force $views/${design}_whole.lef $views/$design.lef
+set pieces [split_supply_pins $views/$design.lef [ord::get_db_block] {VDD VSS}]
+puts "supply pin pieces: $pieces"
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
