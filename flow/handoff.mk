@@ -109,6 +109,8 @@ ir-reports:
 	  --limits signoff/bcjr_part.limits.toml --die 165.456,84.780 --out $(IR_REPORTS) > /dev/null
 	$(PYTHON) flow/handoff/ir_report.py --level bcjr_top --signoff $(IR_SIGNOFF_TOP) --func $(IR_OWN_TOP)/ir_func.rpt --shift $(IR_OWN_TOP)/ir_shift.rpt \
 	  --limits signoff/bcjr_top.limits.toml --die 522.288,213.840 --partition $(IR_REPORTS)/bcjr_part.txt --out $(IR_REPORTS)
+	$(PYTHON) flow/handoff/ir_entry.py --signoff $(IR_SIGNOFF_TOP) --def $(BUILD)/bcjr_top/6_final.def --size 165.456,84.78 \
+	  --out $(IR_REPORTS)/bcjr_top_entry.txt > /dev/null
 
 # README picture of the routed top: cells and signal wires without the
 # supply grid, each partition as its outline
