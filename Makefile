@@ -72,11 +72,11 @@ ci-early: part-place part-views top-synth
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
 ci-checks: check-depth check-xprop check-crossing check-states8 check-overflow \
-  check-format-error check-commit-reset
+  check-format-error check-commit-reset check-shift-order
 
-# Own Icarus checks: sample path depth and four-state reset
+# Own simulation checks, each with its planted fault
 .PHONY: check-depth check-xprop check-crossing check-states8 check-overflow \
-  check-format-error check-commit-reset
+  check-format-error check-commit-reset check-shift-order
 check-depth:
 	tests/icarus_check.sh depth tests/depth/depth_tb.v depth_tb tests/depth/extra_stage.patch DEPTH
 
@@ -97,3 +97,6 @@ check-format-error:
 
 check-commit-reset:
 	tests/icarus_check.sh commit_reset tests/commit_reset/commit_reset_tb.v commit_reset_tb tests/commit_reset/early_capture.patch COMMIT
+
+check-shift-order:
+	tests/shift_order/check_order.sh

@@ -183,6 +183,15 @@ Own checks
        frame waits, so that the core's capture is put off by an edge; each
        capture must take one whole set, with the held paths given delays
        up to their 1,000 ps bound
+   * - ``tests/shift_order``
+     - the testbench's ``shift_clock`` run with a second top module that
+       watches the clock pins of every partition and of the top's clocked
+       modules by hierarchical name: in every shift period groups A, B and
+       C each pulse once, in that order and 1,250 ps apart within 1 ps, and
+       every pin pulses as often as ``scan_phase``. It passes only with the
+       testbench's pass line and the monitor's, counting at least one
+       period. Icarus cannot compile the testbench, so this check builds
+       it with Verilator as sign-off does
    * - ``tests/scan``
      - a shift simulation through every chain of the stitched netlists,
        entering shift from capture and leaving it again, with the edges of
@@ -200,8 +209,9 @@ Own checks
        netlists and every partition's parasitics in one timing run
 
 Each own check runs once on the design, where it must pass, and once on a
-planted fault (a patch marked as a deliberate test bug, or a damaged
-database or parasitics file), where it must fail. Each has a ``check-``
+planted fault (a patch marked as a deliberate test bug, a one-line edit
+made on a copy of the RTL at run time, or a damaged database or
+parasitics file), where it must fail. Each has a ``check-``
 target in make, and ``make signoff`` runs all of them after the sign-off
 runs of both levels and records every verdict in ``build/checks``.
 
@@ -218,33 +228,45 @@ survivor was read, and none can be seen at the ports:
    :header-rows: 1
 
    * - mutant
+     - level
      - why no port shows it
    * - core reset synchronizer's first flop stuck at 1
+     - top
      - The reset then releases one edge earlier, but both data ports stay
        closed until the committed set has been reloaded across the
        asynchronous crossing, which takes longer. ``STATUS.core_reset`` is
        synchronized to ``clk_fabric``.
    * - ``qr`` inverted at the group B decode gate
-     - Group B's shift clock then pulses with group C's. Group B clocks only
-       partitions 1 and 4 and top logic whose chains are stitched in the
-       layout, so only the netlist shift simulation can see it.
+     - top
+     - Group B's shift clock then pulses with group C's. The testbench may
+       not look inside the design, and no port carries group B's clock in
+       the RTL, so the sign-off count stays 28 of 30.
+       ``make check-shift-order`` plants this mutant and finds it, and the
+       netlist shift simulation of ``tests/scan`` also times each chain
+       against its group.
    * - warm-up area busy flag never set for area 0
+     - top
      - The flag can only hold back the next warm-up into the same area, two
        windows later, which always arrives after the area has been read.
    * - ``pending_area`` also loaded in a backward-only slot
+     - top
      - That slot clears the pending window, and the next forward-only slot
        loads the area again before anything reads it.
    * - a partition's input register valid loses its reset
+     - top
      - The top's spine valid is cleared one stage earlier by the same reset,
        so the input register loads 0 in every reset cycle anyway.
    * - flush taken without a valid head
+     - top
      - The distributor raises ``in_flush`` only with ``in_valid``, so the
        head's flush flag is never set without its valid flag.
    * - forward read enabled in every rotation slot 0
+     - partition
      - Only adds sample buffer reads whose data only the forward fetch
        takes, and only while the forward pass runs, when the same word is
        read anyway.
    * - warm-up fill area held at 0 or not reset
+     - partition
      - The two warm-up areas are interchangeable, so only the memory words
        used and the cycle of a credit return change, which the
        specification leaves free.
