@@ -54,7 +54,7 @@ check-ir-top:
 	$(call ir_inputs,bcjr_top,$(IR_ODB),$(IR_SPEF))
 	@for mode in func shift; do \
 	  report=$(IR_WORK)/bcjr_part/ir_$$mode.rpt; \
-	  if ! grep -qs '^power_mw' $$report || [ $(IR_PART_ODB) -nt $$report ]; then \
+	  if ! grep -qs '^power_mw' $$report || [ $(IR_PART_ODB) -nt $$report ] || [ tests/ir/ir_drop.tcl -nt $$report ]; then \
 	    $(MAKE) --no-print-directory ir-part-$$mode; \
 	  fi; \
 	done
@@ -64,3 +64,26 @@ check-ir-top:
 .PHONY: ir-part-func ir-part-shift
 ir-part-func ir-part-shift: ir-part-%:
 	-$(call ir_run,bcjr_part,$*,$(IR_PART_ODB),$(IR_PART_SPEF),ir_$*,)
+
+# The partition's functional run with every instance at its figure in the
+# sign-off power table, so that the grid model is compared with the solver's
+# at the same power. The partition's IR report shows it, so ir-reports
+# redoes it when it is missing or older than its inputs.
+IR_INSTANCE_POWER ?= $(BUILD)/signoff/bcjr_part/power/instances.tsv
+IR_COMPARISON := $(IR_WORK)/bcjr_part/ir_func_instance_power.rpt
+
+.PHONY: ir-part-instance-power ir-part-instance-power-current
+ir-part-instance-power:
+	@for file in $(IR_PART_ODB) $(IR_PART_SPEF) $(IR_INSTANCE_POWER); do \
+	  test -f $$file || { echo "IR FUNC bcjr_part FAIL: $$file is missing"; exit 1; }; \
+	done
+	$(call ir_run,bcjr_part,func,$(IR_PART_ODB),$(IR_PART_SPEF),ir_func_instance_power,INSTANCE_POWER=$(IR_INSTANCE_POWER)) || { tail -1 $(IR_COMPARISON); exit 1; }
+	@tail -1 $(IR_COMPARISON)
+
+ir-reports: ir-part-instance-power-current
+ir-part-instance-power-current:
+	@report=$(IR_COMPARISON); \
+	if ! grep -qs 'comparison, not judged' $$report || [ $(IR_PART_ODB) -nt $$report ] || \
+	  [ $(IR_INSTANCE_POWER) -nt $$report ] || [ tests/ir/ir_drop.tcl -nt $$report ]; then \
+	  $(MAKE) --no-print-directory ir-part-instance-power; \
+	fi

@@ -1,4 +1,4 @@
-# Static IR drop of a routed level in one mode, at TT with vectorless activity
+# Static IR drop of a routed level in one mode at TT, vectorless or from a sign-off power table
 
 source flow/scripts/session.tcl
 source [file dirname [info script]]/$design.tcl
@@ -13,6 +13,10 @@ set title "IR [string toupper $mode] $design"
 set lines {}
 if {$fault ni {"" sources}} {
   error "unknown fault $fault"
+}
+set instance_power ""
+if {[info exists ::env(INSTANCE_POWER)]} {
+  set instance_power $::env(INSTANCE_POWER)
 }
 
 proc note {key value} {
@@ -72,6 +76,20 @@ note mode $mode
 note database $odb
 note parasitics $spef
 
+# A sign-off power table holds the workload's figures in func, and a
+# partition's own power is no instance of the top's table.
+if {$instance_power ne ""} {
+  if {![file exists $instance_power]} {
+    give_up "$instance_power is missing"
+  }
+  if {$mode ne "func"} {
+    give_up "instance power from $instance_power is a functional figure, not one for $mode"
+  }
+  if {[info exists blocks]} {
+    give_up "instance power from a table is taken at a level without partitions"
+  }
+}
+
 read_liberty_views TT
 read_db $odb
 source $platform_dir/setRC.tcl
@@ -100,71 +118,189 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # activity
 # Every flop output and every input port toggles at 0.5 a cycle of the
 # mode's reference clock, and the tool propagates that through the logic.
-# Clock nets toggle with their clocks.
-set toggle 0.5
-# A generated clock has no period until the tool derives its waveform.
-sta::update_generated_clks
-set clock [get_clocks [dict get $activity_clocks $mode]]
-set_power_activity -input -activity $toggle -clock $clock
-if {[llength $quiet_ports]} {
-  set_power_activity -input_ports [get_ports $quiet_ports] -activity 0 -duty 1
-}
-set flops {}
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  if {[string match SDF* $master] || [string match DFF* $master]} {
-    lappend flops $cell
-  }
-}
-if {![llength $flops]} {
-  give_up "no flops found"
-}
-set flop_outputs [get_pins -of_objects $flops -filter "direction == output"]
-set_power_activity -pins $flop_outputs -activity $toggle -duty 0.5 -clock $clock
-set period [get_property $clock period]
-note activity [format "%d flop outputs and the inputs at %.2f a cycle of %s (%.0f ps), propagated" \
-  [llength $flop_outputs] $toggle [get_name $clock] $period]
-
-# macro and partition power
-# In shift the SRAM enables are held off, so an SRAM draws its Liberty
-# leakage alone. In func it counts the specification's figure. A partition
-# counts the power of its own run in the same mode.
+# Clock nets toggle with their clocks. With INSTANCE_POWER each instance
+# takes its figure from that sign-off power table instead.
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 set overrides {}
 set override_notes {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  if {[info exists blocks] && $master in $blocks} {
-    set block_report $::env(BLOCK_REPORTS)/$master/ir_$mode.rpt
-    if {![regexp -line {^power_mw\s+([0-9.]+)} [read_text $block_report] -> milliwatts]} {
-      give_up "$block_report has no power_mw"
+if {$instance_power eq ""} {
+  set toggle 0.5
+  # A generated clock has no period until the tool derives its waveform.
+  sta::update_generated_clks
+  set clock [get_clocks [dict get $activity_clocks $mode]]
+  set_power_activity -input -activity $toggle -clock $clock
+  if {[llength $quiet_ports]} {
+    set_power_activity -input_ports [get_ports $quiet_ports] -activity 0 -duty 1
+  }
+
+  # Ports that the mode's case analysis holds (test_mode, scan_en) stay at
+  # their value, as the tester holds them.
+  set held {}
+  foreach port [get_ports -filter "direction == input"] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      set_power_activity -input_ports $port -activity 0 -duty $value
+      lappend held "[get_full_name $port]=$value"
     }
-    dict set overrides $name [expr {$milliwatts * 1e-3}]
-    dict set override_notes $master "$milliwatts mW each, from $block_report"
-  } elseif {$mode eq "shift"} {
-    set leakage [lindex [sta::instance_power [get_cells $name] $scene] 2]
-    dict set overrides $name $leakage
-    dict set override_notes $master [format "%.3f mW each, Liberty leakage" [expr {$leakage * 1e3}]]
-  } else {
-    if {![dict exists $sram_mw $master]} {
-      give_up "$limits_file gives no power for $master"
+  }
+  set flops {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend flops $cell
     }
-    dict set overrides $name [expr {[dict get $sram_mw $master] * 1e-3}]
-    dict set override_notes $master "[dict get $sram_mw $master] mW each, the specification's figure"
+  }
+  if {![llength $flops]} {
+    give_up "no flops found"
+  }
+  set flop_outputs [get_pins -of_objects $flops -filter "direction == output"]
+  set_power_activity -pins $flop_outputs -activity $toggle -duty 0.5 -clock $clock
+  set period [get_property $clock period]
+  note activity [format "%d flop outputs and the inputs at %.2f a cycle of %s (%.0f ps), propagated" \
+    [llength $flop_outputs] $toggle [get_name $clock] $period]
+  note held [join [concat $held [lmap port $quiet_ports {string cat $port =1}]] ", "]
+} else {
+  # The table names an instance without the escapes of the database, as
+  # sign-off writes it.
+  set rows [split [string trimright [read_text $instance_power] \n] \n]
+  set header [split [lindex $rows 0] \t]
+  set name_column [lsearch -exact $header instance]
+  set power_column [lsearch -exact $header total_w]
+  if {$name_column < 0 || $power_column < 0} {
+    give_up "$instance_power has no instance and total_w columns"
+  }
+  set table {}
+  foreach row [lrange $rows 1 end] {
+    set fields [split $row \t]
+    set name [lindex $fields $name_column]
+    set watts [lindex $fields $power_column]
+    if {$name eq "" || ![string is double -strict $watts] || $watts < 0} {
+      give_up "unreadable line in $instance_power: $row"
+    }
+    if {[dict exists $table $name]} {
+      give_up "$name is listed twice in $instance_power"
+    }
+    dict set table $name $watts
+  }
+
+  # Physical-only cells may be left out of the table and then draw nothing.
+  # Every other instance must have a figure. An SRAM also gets the
+  # specification's figure, which sign-off adds to the table's for its drop.
+  set missing {}
+  set physical 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ {}} [$inst getName]]
+    set physical_only [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}}]
+    incr physical $physical_only
+    if {![dict exists $table $name]} {
+      if {$physical_only} {
+        dict set overrides [$inst getName] 0.0
+      } else {
+        lappend missing $name
+      }
+      continue
+    }
+    set watts [dict get $table $name]
+    dict unset table $name
+    if {[$master isBlock]} {
+      set master_name [$master getName]
+      if {![dict exists $sram_mw $master_name]} {
+        give_up "$limits_file gives no power for $master_name"
+      }
+      set watts [expr {$watts + [dict get $sram_mw $master_name] * 1e-3}]
+      dict set override_notes $master_name "the table's figure and [dict get $sram_mw $master_name] mW each, the specification's figure"
+    }
+    dict set overrides [$inst getName] $watts
+  }
+  if {[llength $missing]} {
+    give_up "[llength $missing] instances have no figure in $instance_power, among them [lindex $missing 0]"
+  }
+  if {[dict size $table]} {
+    give_up "[dict size $table] instances of $instance_power are not in the design, among them [lindex [dict keys $table] 0]"
+  }
+  note activity "each instance at its figure in $instance_power, [dict size $overrides] instances ($physical physical-only)"
+}
+
+# macro and partition power
+# An SRAM's clock pins take the partition clock in every mode, and Liberty
+# charges each clock edge whatever the enables do, so an SRAM counts its
+# Liberty power at the mode's activity. In func it also counts the
+# specification's figure for its accesses, which sign-off adds in the same
+# way. In shift scan_en holds the enables off, and the run fails if they
+# still toggle. A partition counts the power of its own run in the same mode.
+if {$instance_power eq ""} {
+  set sram_watts {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[info exists blocks] && $master in $blocks} {
+      set block_report $::env(BLOCK_REPORTS)/$master/ir_$mode.rpt
+      if {![regexp -line {^power_mw\s+([0-9.]+)} [read_text $block_report] -> milliwatts]} {
+        give_up "$block_report has no power_mw"
+      }
+      dict set overrides $name [expr {$milliwatts * 1e-3}]
+      dict set override_notes $master "$milliwatts mW each, from $block_report"
+      continue
+    }
+    set watts [lindex [sta::instance_power [get_cells $name] $scene] 3]
+    if {$mode eq "shift"} {
+      foreach pin_name $sram_enables {
+        set pin [get_pins $name/$pin_name]
+        if {[lindex [get_property $pin activity] 0] != 0} {
+          give_up "$name/$pin_name toggles in shift"
+        }
+      }
+      set text "Liberty at the shift activity, enables held off"
+    } else {
+      if {![dict exists $sram_mw $master]} {
+        give_up "$limits_file gives no power for $master"
+      }
+      set watts [expr {$watts + [dict get $sram_mw $master] * 1e-3}]
+      dict set overrides $name $watts
+      set text "Liberty at the activity and [dict get $sram_mw $master] mW, the specification's figure"
+    }
+    dict lappend sram_watts $master $watts
+    set each [expr {[tcl::mathop::+ {*}[dict get $sram_watts $master]] / [llength [dict get $sram_watts $master]] * 1e3}]
+    dict set override_notes $master [format "%.3f mW each, %s" $each $text]
   }
 }
 dict for {master text} $override_notes {
   note macros "$master: $text"
 }
 
-set total [lindex [sta::design_power $scene] 3]
-dict for {name watts} $overrides {
-  set total [expr {$total - [lindex [sta::instance_power [get_cells $name] $scene] 3] + $watts}]
+# Liberty power of each instance given its own figure
+set liberty_power {}
+foreach cell [get_cells *] {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  if {[dict exists $overrides $name]} {
+    dict set liberty_power $name [lindex [sta::instance_power $cell $scene] 3]
+  }
+}
+if {$instance_power eq ""} {
+  set total [lindex [sta::design_power $scene] 3]
+  dict for {name watts} $overrides {
+    set total [expr {$total - [dict get $liberty_power $name] + $watts}]
+  }
+} else {
+  set total [tcl::mathop::+ {*}[dict values $overrides]]
 }
 note power_mw [format "%.2f" [expr {$total * 1e3}]]
+
+# power by kind
+# Logic holds the sequential and combinational cells, the clock tree the
+# cells of the clock network (flop clock pins count as logic), and the rest
+# is the macros, SRAMs or partitions.
+if {$instance_power eq ""} {
+  set groups [sta::design_power $scene]
+  set logic [expr {[lindex $groups 7] + [lindex $groups 11] + [lindex $groups 23]}]
+  set clock_tree [lindex $groups 15]
+  note logic_mw [format "%.2f" [expr {$logic * 1e3}]]
+  note clock_mw [format "%.2f" [expr {$clock_tree * 1e3}]]
+  note macros_mw [format "%.2f" [expr {($total - $logic - $clock_tree) * 1e3}]]
+}
 
 # partition current
 # The solver ties a hardened block's current to the centre of each of its
@@ -195,12 +331,19 @@ proc via_landings {net_name} {
   return $landings
 }
 
+# The solver adds a power set here to the one that it finds from Liberty
+# itself, so an instance is given the difference to reach its figure. The
+# total power in the solver's log then counts the differences alone.
 set spread {}
 dict for {name watts} $overrides {
   if {[info exists blocks] && [[[$block findInst $name] getMaster] getName] in $blocks} {
     dict set spread $name $watts
   } else {
-    set_pdnsim_inst_power -inst $name -power $watts
+    set liberty 0.0
+    if {[dict exists $liberty_power $name]} {
+      set liberty [dict get $liberty_power $name]
+    }
+    set_pdnsim_inst_power -inst $name -power [expr {$watts - $liberty}]
   }
 }
 if {[dict size $spread]} {
