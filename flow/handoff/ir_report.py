@@ -328,12 +328,18 @@ def main():
             found = re.match(r"^drop (func|own|shift) (VDD|VSS)\s+([0-9.]+)", line)
             if found:
                 partition[(found.group(1), found.group(2))] = float(found.group(3))
+        # The stand-in row takes the solver's place only while its top row
+        # is over the top's share.
+        stand_in = any(drops[("func", rail)] > 2.0 for rail in ("VDD", "VSS"))
         lines += ["", "top and partition drops added (top share 2.0%, partition 0.4%)",
-                  "  func: sign-off at both levels. own: the own check at both levels.",
-                  "  stand-in: the top's own check with the partition's sign-off drop, in place of",
-                  "  the solver's top row while that row is open.",
-                  f"{'mode':<9}{'rail':<6}{'top':>8}{'part':>8}{'sum':>8}{'x 1.25':>9}  verdict"]
-        rows = (("func", "func", "func"), ("own", "own", "own"), ("stand-in", "own", "func"), ("shift", "shift", "shift"))
+                  "  func: sign-off at both levels. own: the own check at both levels."]
+        rows = [("func", "func", "func"), ("own", "own", "own")]
+        if stand_in:
+            lines += ["  stand-in: the top's own check with the partition's sign-off drop, in place of",
+                      "  the solver's top row while that row is over the top's 2.0%."]
+            rows.append(("stand-in", "own", "func"))
+        rows.append(("shift", "shift", "shift"))
+        lines.append(f"{'mode':<9}{'rail':<6}{'top':>8}{'part':>8}{'sum':>8}{'x 1.25':>9}  verdict")
         for label, top_mode, part_mode in rows:
             for rail in ("VDD", "VSS"):
                 if (part_mode, rail) not in partition:
@@ -350,8 +356,9 @@ def main():
 
     lines += ["", "maps (worst drop in red, no drop in blue, scale bar beneath)"]
     if args.partition:
-        lines.append("  The sign-off solver takes each partition copy as one current node of the top's")
-        lines.append("  grid, so a partition's area is blank in the func maps but for that node.")
+        lines.append("  The solver's voltage file gives each partition copy one row, for the node that")
+        lines.append("  it reports for the copy, so a partition's area is blank in the func maps but")
+        lines.append("  for that point.")
     for name, rail, mode, scale in maps:
         lines.append(f"  {name:<26} {mode} {rail}, red at {scale * 1e3:.2f} mV")
     lines.append("")
