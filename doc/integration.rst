@@ -7,11 +7,12 @@ into the top's GDS and netlists, so an integrator places ``bcjr_top``
 alone. The partition's own views are delivered as well, because the top's
 timing views and netlist refer to it.
 
-The block is not signed off. The figures in these notes come from
-release 1.0, one ``make signoff`` of a fresh clone, whose databases are
-equal to those of runs top-route-09 (the top) and part-route-06 (the
-partition, SIGNOFF PASS), unless a table names another run. What is still
-open is listed under Known limitations.
+Both levels are signed off. The figures in these notes come from release
+1.1, one ``make signoff`` of a fresh clone, unless a table names another
+run. Its partition is equal to release 1.0's, and its top differs from
+release 1.0's only in the partition's abstract and the supply vias that
+follow from it (section Power). What is still open is listed under Known
+limitations.
 
 Outline and pins
 ----------------
@@ -111,7 +112,7 @@ are stopped at the clock root muxes by case analysis on ``test_mode`` and
 
 The insertion delay from each clock pin to the registers is given below,
 without derates, as ``make insertion-report`` measures it in OpenSTA on
-the final database of top-route-09 with the func constraints, one corner
+the final database of release 1.1 with the func constraints, one corner
 a session (``runs/insertion_delay.txt``). The partition's row is what its
 timing view states (``min_clock_tree_path`` and ``max_clock_tree_path``).
 The partition's ``clk`` pin is reached from ``clk_core`` after 406 to
@@ -391,16 +392,43 @@ pad, 224 points for VDD and 240 for VSS.
      - 497 mA
      - 22.6 mA
    * - shift, half the flops toggling
-     - 107.0 mW
-     - 153 mA
-     - 6.9 mA
+     - 123.8 mW
+     - 177 mA
+     - 8.0 mA
 
-The workload row is the top's sign-off power (run top-route-09), which
-counts each partition copy at the 44.85 mW of the partition's own sign-off
-run. The shift row is from the project's own drop check, which counts each
-partition at 14.30 mW. The SRAMs are counted at 1.2 mW per 128x64 and
-0.8 mW per 64x64 on top of their Liberty power. The workload figures rest
-on typical-only SRAM views and are estimates.
+The workload row is the top's sign-off power, which counts each partition
+copy at the 44.85 mW of the partition's own sign-off run. The shift row is
+from the project's own drop check, which counts each partition at
+17.93 mW. The SRAMs are counted at 1.2 mW per 128x64 and 0.8 mW per 64x64
+on top of their Liberty power in func. The workload figures rest on
+typical-only SRAM views and are estimates.
+
+.. list-table:: Power by kind (mW, whole block)
+   :header-rows: 1
+
+   * - case
+     - logic
+     - clock tree
+     - SRAMs
+     - total
+   * - workload, sign-off
+     - 100.99
+     - 31.23
+     - 146.34
+     - 278.57
+   * - shift, own check at half toggle
+     - 87.45
+     - 7.45
+     - 28.92
+     - 123.81
+
+In shift the logic draws close to what it draws at the workload, as the
+specification expects. The clock tree and the SRAMs draw far less, because
+the shift clock runs at 200 MHz and no SRAM is read or written. The SRAMs
+are not held to leakage, though. Their read and write enables are gated
+by ``scan_en``, but their clock pins take the shift clock, and their
+Liberty views charge 1.345 pJ on every edge of each clock pin, so each
+SRAM draws about 1.2 mW in shift (0.13 mW of it leakage).
 
 The static drop limit is 3% per rail at 1.25 times full load, that is
 2.4% at the workload. It is shared as 2.0% for the top's grid and 0.4%
@@ -417,42 +445,61 @@ each level's drop with its map, and the sum, into ``runs/ir``.
      - sum (2.4%)
    * - workload
      - VDD
-     - 1.458%
+     - 0.559%
      - 0.234%
-     - 1.692%
+     - 0.793%
    * - workload
      - VSS
-     - 1.261%
+     - 0.476%
      - 0.218%
-     - 1.479%
+     - 0.694%
    * - shift
      - VDD
-     - 0.616%
-     - 0.300%
-     - 0.916%
+     - 0.605%
+     - 0.299%
+     - 0.904%
    * - shift
      - VSS
-     - 0.711%
+     - 0.636%
      - 0.306%
-     - 1.017%
+     - 0.942%
 
-The top's drops are from the project's own check (``make check-ir-top``)
-on the database of top-route-09. It spreads each partition's current over
-sinks on the via landings of its M6 supply pins, 240 to 257 for each net.
-In func it counts each partition at 66.26 mW, its own vectorless run with
-every flop toggling at 0.5 a core cycle, so the top is taken at 418.8 mW
-and the figure is an upper bound at the workload. The partition's
-functional drop is from its sign-off run at 44.85 mW, and its shift drop
-from the own check (``make check-ir-part``). The own check's functional
-run of the partition reads 1.348% (VDD) and 1.377% (VSS) at 66.26 mW. It
-is printed for comparison and is not judged.
+The functional drops are from the sign-off runs of both levels at the
+workload. The shift drops are from the project's own check (``make
+check-ir-part`` and ``make check-ir-top``), with half the flops toggling
+on every shift clock.
 
-The sign-off solver reads 3.63% (VDD) and 3.67% (VSS) on the top's grid at
-the workload. It takes a hardened block's current at the centre of each of
-its pin shapes, so the whole current of a partition enters the top's grid
-along the middle column of its M6 straps, and the worst point lies there
-(``u_part3`` and ``u_part5``). That figure overstates the drop, and the
-own check judges the top in its place (Known limitations).
+Sign-off's solver takes a hardened block's current at the centre of each
+of its supply pin shapes. The partition's abstract therefore draws each
+of its 15 M6 supply straps of a net as abutting pieces, one for each V5
+landing of the partition's M5 straps on it (968 pieces on VDD and 974 on
+VSS), which is where the partition's grid takes its current from M6. The
+union of the pieces is the strap, and ``make check-pin-pieces`` checks
+that. A tool that reads the abstract as plain pins sees the same straps
+as before. With the pins drawn whole, the solver put a partition's whole
+current on the middle column of its straps and read 3.63% at the top in
+release 1.0. With the pieces, each partition's current rises to the top's
+M7 straps through 240 V6 arrays for each net. No array carries more than
+6.3% of its partition's current (those stand next to a bump), and the
+median array carries 0.12 to 0.23%. ``runs/ir/bcjr_top_entry.txt`` gives
+the figures of each copy.
+
+The top's grid lands a 4 x 7 array of V6 cuts at every crossing of an M7
+strap with a partition's M6 pin, 2,942 arrays and 82,376 cuts over the six
+partitions. A tool that builds a grid onto the pieces may fit each array
+into one piece and cut it short where a piece ends under the strap, as
+pdngen does. The top's grid script puts the full array back there.
+
+The own check's functional run of both levels takes every flop toggling
+at 0.5 a core cycle. At the top it reads 1.864% (VDD) and 1.609% (VSS) at
+529.5 mW, within the top's 2.0%. Inside the partition it reads 1.350% and
+1.379% at 84.82 mW, with three times the workload's logic power, which is
+printed for comparison and not judged. Run with each instance at its power in the partition's
+sign-off run, the same check reads 0.235% and 0.218% at the same place as
+the solver (0.234% and 0.218%), so the two models agree and the
+difference is activity alone. The vectorless run concentrates its power
+in the arithmetic's XOR trees, where it propagates toggle rates above one
+a cycle.
 
 Hand-off views
 --------------
@@ -489,7 +536,8 @@ IR reports into ``runs/ir``.
      - constraints of each mode
      - STA in context
    * - ``bcjr_part.*``
-     - the same views of the partition
+     - the same views of the partition, with its M6 supply pins drawn as
+       pieces at the V5 landings (section Power)
      - STA in context of the top's netlist, which instantiates it
 
 The kit has one extraction rule set, so one SPEF serves every corner. The
@@ -502,28 +550,21 @@ the final layout, so the files read without it.
 Known limitations
 -----------------
 
-The ``make signoff`` run of release 1.0 passes every own check,
-signs the partition off, and leaves the top open on one item. Setup and
-hold are met in every mode at SS and FF (+29.5 ps and +6.9 ps), every
-slew and capacitance limit and the 60 ps clock pin slew are met, DRC and
-LVS pass over the six partitions, and flat timing of the whole block
+The ``make signoff`` run of release 1.1 passes every own check and signs
+both levels off. Setup and hold are met in every mode at SS and FF
+(+29.5 ps and +6.9 ps), every slew and capacitance limit and the 60 ps
+clock pin slew are met, the top's drop is 0.559% against its 2.0%, DRC
+and LVS pass over the six partitions, and flat timing of the whole block
 passes (+32.3 ps and +4.0 ps).
 
-- The sign-off drop of the top's grid at the workload is 3.63% on VDD and
-  3.67% on VSS, against the top's share of 2.0%. The solver lumps each
-  partition's current at the centres of its pin shapes, so the row is open
-  as a limitation of the tool (section Power). At the top's own cells
-  the same run reads at most 1.40% and 1.25%. The own check, which
-  spreads that current, reads 1.458% and 1.261%.
-- The two drop models differ inside the partition. The own check's
-  vectorless run (every flop toggling at 0.5 a core cycle) puts 61.9 mW
-  into the logic, three times the workload's 20.5 mW, and reads 1.348%
-  and 1.377% in the logic. The solver reads 0.234% at the workload, with
-  its worst point at the sample buffer's SRAM. The partition's 0.4% share
-  is judged by the solver at the workload's activity, and no run has
-  measured the partition's drop at a higher logic activity.
 - The SRAM views are typical only, so every timing and power figure that
   includes them is an estimate.
+- The SRAMs are clocked in shift (section Power), about 1.2 mW each. Their
+  enables are held off by ``scan_en``. No test checks that they stay low
+  in shift, so the own check takes it as given.
+- The own check's functional figures rest on vectorless activity and are
+  upper bounds. The top's 2.0% is judged by sign-off's solver at the
+  workload.
 
 Two weaknesses found by reading the RTL were confirmed by directed tests
 and are fixed (specification, section RTL freeze). A format error is no

@@ -225,3 +225,21 @@ them has run. Areas are die areas.
      - not run
      - 111,686
      - ``top-ir-01.rst``
+   * - top-ir-02
+     - release 1.0's layout read on the partition abstract with its supply pins in pieces, sign-off's IR group only: 0.559% and 0.476%
+     -
+     -
+     -
+     -
+     - not run
+     - 111,686
+     - ``top-ir-02.rst``
+   * - release-1.1
+     - fresh clone, ``make signoff``, views and release runs: SIGNOFF PASS at both levels, top drop 0.559% and 0.476%
+     - +29.5 (sign-off, SS)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0 (sign-off, six partitions)
+     - 111,686
+     - ``release-1.1.rst``
