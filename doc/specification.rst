@@ -671,13 +671,13 @@ M6 pins at about 250 crossings for each net.
 
 A partition's current enters the top's grid at every via onto its pins,
 since its cells tap its straps evenly. The sign-off command's solver takes
-a hardened block's current at the centre of each of its pin shapes
-instead, so at the top the whole current of a partition enters along the
-middle column of its M6 straps. On the floorplan grid of top-route-03 that
-read 33.9 mV on VDD where the same grid with the current spread over the
-via landings reads 14.6 mV. The project's own drop check therefore spreads
-each partition's current over sinks on those landings and judges the top's
-functional drop as well as its drop in shift.
+a hardened block's current at the centre of each of its pin shapes, so the
+partition's abstract draws each M6 supply strap as abutting pieces, one for
+each V5 landing of the partition's M5 straps on it. With each strap drawn
+whole, the solver put a partition's whole current on the middle column of
+its straps, and read 3.63% at the top in release 1.0. The project's own
+drop check spreads each partition's current over sinks on the via
+landings of its pins and judges the top's drop in shift.
 
 Timing plan
 -----------

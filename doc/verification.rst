@@ -166,6 +166,11 @@ Own checks
        ``tests/commit_reset``
    * - ``tests/floorplan``
      - the placed partition against its floorplan and scan targets
+   * - ``tests/views``
+     - the hand-off views of each level read back and linked with equal
+       pin lists, and the partition's abstract with its supply pins in
+       pieces against the uncut one (``make check-pin-pieces``): the pieces
+       of each strap must tile it with no gap or overlap
    * - ``tests/states8``
      - the block with every partition at 8 states against the model's
        8-state case (review R13)
@@ -200,7 +205,10 @@ Own checks
        lengths, groups, non-scan flops and their reasons, synchronizers
    * - ``tests/ir``
      - static IR drop in shift, every flop output toggling at 0.5 a shift
-       cycle, against each level's share of the limit (review R9, R10)
+       cycle, against each level's share of the limit (review R9, R10), the
+       top's functional drop at 0.5 a core cycle, and the partition's
+       functional drop with every instance at its power in the sign-off
+       run, to compare with the sign-off solver
    * - ``tests/layout``
      - the SLVT share of the cells (review R15), the hold buffers' share of
        the cell area, and the utilization of a routed level
