@@ -64,3 +64,100 @@ copy::
 Note that the lock check finds no locked folder beside the copy and reads
 N/A there. The copy's limits files are the repository's own, which the
 patch does not touch.
+
+Physical stage
+--------------
+
+The released layout has no spare cells, so ECO 1 is made in the base
+layers of the released top's routed database. ``make eco1`` runs the stage
+on ``build/bcjr_top/6_final.odb``. ``ECO1_START`` names another start
+database, whose synthesized netlist (``1_synth.v``) and parasitics
+(``6_final.spef``) must lie beside it, and ``ECO1_BLOCK_VIEWS`` names the
+partition views of the same release. Every result goes to ``build/eco1``,
+and ``reports/eco1_summary.rpt`` collects the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - result
+   * - synthesis of the patched copy
+     - ``flow/scripts/synth.tcl``, run inside ``build/eco1/src``
+     - ``1_synth.v``
+   * - cone tables of the released and the patched netlist
+     - ``flow/eco1/cones.tcl``
+     - ``cones_released.txt``, ``cones_patched.txt``
+   * - patch, hold buffers, placement and global route
+     - ``flow/eco1/patch.tcl``
+     - ``5_1_patch.odb``, ``reports/eco1_patch.rpt``
+   * - detailed route
+     - ``flow/eco1/route.tcl``
+     - ``5_eco.odb``, ``reports/eco1_route.rpt``
+   * - database, DEF, netlist, GDS with the partitions merged, parasitics
+     - ``flow/scripts/final.tcl``, then ``flow/handoff/gds.py``
+     - ``6_final.*``
+   * - AHB input slack of the start and the result in each mode
+     - ``flow/eco1/timing.tcl``
+     - ``reports/eco1_ahb_*.rpt``
+
+Gate and net names differ between the two netlists, and ABC restructures
+logic well away from the change (swapped AND inputs, a mux tree in another
+order, another Vt on the reset's inverters), so we compare cones by
+function. Each net gets a signature, its value under 512 patterns in which
+every register output, input port and partition output takes bits seeded
+from its own name. A register whose input has a different signature in the
+two netlists has a new cone. On release 1.0 that is
+``u_regfile.data_index[3]`` alone, out of 6,967 endpoints.
+
+The patch session first checks that every endpoint of the start database
+has the released netlist's signature (the scan outputs aside), so a start
+database that does not match its netlist is refused. It then walks the new
+cone back from the register. Buffers that serve only this register stay. A
+net whose signature is already found in the register's present cone is
+reused, the nearest one, so that the hold buffers that the flow gave it
+stay too. Everything else becomes a new gate with the patched netlist's
+cell, and gates left without loads are removed. Afterwards every endpoint
+must have the patched netlist's signature.
+
+The six new address inputs reach the register without hold buffers. They
+are timed as the flow's own ECO times the group A inputs in shift mode
+(``flow/bcjr_top/eco/ports.tcl``), from the earlier of the top's and the
+partitions' mean clock arrival less 20 ps, with 10 ps of hold margin.
+BUFx2 cells go in front of the pin that the new logic drives until the
+register meets that, so every path into it is delayed alike.
+
+Fillers within 5 um of the register are removed, every other cell is
+locked, and the detailed placer puts the new cells on the nearest free
+sites. The other cells are then set back to PLACED and the gaps filled.
+Nets whose pins changed lose their wires and are routed between
+``global_route -start_incremental`` and ``-end_incremental``, and the
+detailed router keeps the wires of every other net. Note that the router
+reads 276 spacing violations on the released wiring, between clock nets
+with the non-default rule and the M1 and M2 rails, also on the unchanged
+release 1.0 database. From its fourth pass on it reroutes the nets at
+those markers, 150 of them on release 1.0, most of them clock nets. So it
+stops after three passes, in which it leaves routed nets alone. A marker
+left on the ECO's nets and cells shows a routed net in the way, which then
+loses its wires, and the router runs again. Every marker left at the end
+must lie between nets and cells that the ECO did not touch. Sign-off holds
+nets with the non-default rule to the LEF's spacing, and the release passed
+its routing and DRC checks with this wiring.
+
+``signoff/eco1.toml`` signs the ECO off with the top's limits, the patched
+RTL (``build/eco1/bcjr_top.json``, which names the files of the patched
+copy) and the ECO's netlist and database. Its ``[frozen]`` table keeps the
+start's ports, pins, pin order, outline, placement and clock tree. The
+removed gate is listed under ``except``, so that list must follow
+``reports/eco1_patch.rpt`` when the stage starts from another release.
+``make eco1-signoff`` runs it on the stage's own variables.
+
+Status
+------
+
+The stage has been tried on release 1.0's database through placement and
+global route, and an early result passed sign-off's ``frozen`` check with
+the one removed gate listed. The detailed route of the changed nets had
+not yet ended without markers on the ECO's own nets, so the final stage,
+the timing reports and the ECO's sign-off have not run, and ECO 1 is part
+of no release.

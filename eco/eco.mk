@@ -19,3 +19,103 @@ $(ECO1_OUT)/src.done: $(BUILD)/stamps/eco1/source.sha
 	@cp --parents -p $(ECO1_INPUTS) $(ECO1_OUT)/src/
 	patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO1_OUT)/src -i $(CURDIR)/eco/eco1.patch
 	touch $@
+
+# ECO 1: physical stage on a released top's routed database
+#
+# ECO1_START names the start database. Its synthesized netlist and
+# parasitics are read from the same folder, and ECO1_BLOCK_VIEWS names the
+# partition views that it was built on, for example:
+#   make eco1 ECO1_START=/path/to/release/bcjr_top/6_final.odb ECO1_BLOCK_VIEWS=/path/to/release/bcjr_part/views
+ECO1_START ?= $(TOP_OUT)/6_final.odb
+ECO1_BLOCK_VIEWS ?= $(PART_OUT)/views
+ECO1_START_DIR = $(patsubst %/,%,$(dir $(ECO1_START)))
+ECO1_STAMPS := $(BUILD)/stamps/eco1
+ECO1_MODES := func shift capture
+ECO1_SETTINGS := flow/eco1/settings.tcl flow/eco1/signatures.tcl $(TOP_SETTINGS)
+ECO1_ENV = LEVEL_DIR=flow/eco1 OUT_DIR=$(ECO1_OUT) SDC=$(TOP_SDC) THREADS=$(THREADS) TMPDIR=/tmp BLOCK_VIEWS=$(ECO1_BLOCK_VIEWS)
+# Each step's wall time goes to reports/time_STEP.txt
+ECO1_TIMED = /usr/bin/time -f "$(1) %e s" -o $(abspath $(ECO1_OUT))/reports/time_$(1).txt
+
+.PHONY: eco1 eco1-synth eco1-patch eco1-route eco1-final eco1-report eco1-signoff
+eco1: eco1-report
+eco1-synth: $(ECO1_OUT)/1_synth.v
+eco1-patch: $(ECO1_OUT)/5_1_patch.odb
+eco1-route: $(ECO1_OUT)/5_eco.odb
+eco1-final: $(ECO1_OUT)/6_final.gds
+
+# synthesis of the patched top, inside the patched copy
+$(ECO1_OUT)/1_synth.v: $(ECO1_OUT)/src.done
+	@mkdir -p $(ECO1_OUT)/logs $(ECO1_OUT)/reports
+	cd $(ECO1_OUT)/src && LEVEL_DIR=$(TOP_LEVEL) OUT_DIR=$(abspath $(ECO1_OUT)) THREADS=$(THREADS) TMPDIR=/tmp RTL="$(TOP_RTL)" \
+	  $(call ECO1_TIMED,synth) yosys -q -c flow/scripts/synth.tcl -l $(abspath $(ECO1_OUT))/logs/1_synth.log
+
+# The sign-off configuration reads the patched RTL through a copy of the
+# patched design file with paths from the project's root.
+$(ECO1_OUT)/bcjr_top.json: $(ECO1_OUT)/src.done
+	$(PYTHON) -c 'import json, sys; prefix = sys.argv[2]; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["spec"], design["model"] = prefix + design["spec"], prefix + design["model"]; \
+	  design["flow"] = {"config": prefix + design["flow"]["config"], "sdc": [prefix + name for name in design["flow"]["sdc"]]}; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO1_OUT)/src/designs/bcjr_top.json $(ECO1_OUT)/src/ $@
+
+# cone tables of the released and the patched netlist
+$(ECO1_STAMPS)/cones.sha: $(ECO1_OUT)/1_synth.v FORCE
+	@flow/stamp $@ $< $(ECO1_START_DIR)/1_synth.v flow/eco1/cones.tcl $(ECO1_SETTINGS) $(ECO1_BLOCK_VIEWS)/bcjr_part.lef
+
+$(ECO1_OUT)/cones_released.txt $(ECO1_OUT)/cones_patched.txt &: $(ECO1_STAMPS)/cones.sha
+	$(ECO1_ENV) NETLIST=$(ECO1_START_DIR)/1_synth.v CONES=$(ECO1_OUT)/cones_released.txt \
+	  $(call ECO1_TIMED,cones_released) $(OPENROAD) flow/eco1/cones.tcl -log $(ECO1_OUT)/logs/cones_released.log
+	$(ECO1_ENV) NETLIST=$(ECO1_OUT)/1_synth.v CONES=$(ECO1_OUT)/cones_patched.txt \
+	  $(call ECO1_TIMED,cones_patched) $(OPENROAD) flow/eco1/cones.tcl -log $(ECO1_OUT)/logs/cones_patched.log
+
+# changed cones into a copy of the start, hold buffers, placement and
+# global route of the changed nets
+ECO1_PATCH_INPUTS = $(ECO1_OUT)/cones_released.txt $(ECO1_OUT)/cones_patched.txt $(ECO1_START) $(ECO1_START_DIR)/6_final.spef \
+  flow/eco1/patch.tcl $(TOP_LEVEL)/eco/ports.tcl flow/scripts/corners.tcl $(ECO1_SETTINGS) $(TOP_SDC_ALL) \
+  $(addprefix $(ECO1_BLOCK_VIEWS)/bcjr_part,.lef _SS.lib _FF.lib)
+
+$(ECO1_STAMPS)/patch.sha: $(ECO1_OUT)/cones_patched.txt FORCE
+	@flow/stamp $@ $(ECO1_PATCH_INPUTS)
+
+$(ECO1_OUT)/5_1_patch.odb: $(ECO1_STAMPS)/patch.sha
+	$(ECO1_ENV) ECO_START=$(ECO1_START) ECO_START_SPEF=$(ECO1_START_DIR)/6_final.spef \
+	  CONES_RELEASED=$(ECO1_OUT)/cones_released.txt CONES_PATCHED=$(ECO1_OUT)/cones_patched.txt \
+	  $(call ECO1_TIMED,patch) $(OPENROAD) flow/eco1/patch.tcl -log $(ECO1_OUT)/logs/5_1_patch.log
+
+# detailed route
+$(ECO1_STAMPS)/route.sha: $(ECO1_OUT)/5_1_patch.odb FORCE
+	@flow/stamp $@ $< flow/eco1/route.tcl $(ECO1_SETTINGS)
+
+$(ECO1_OUT)/5_eco.odb: $(ECO1_STAMPS)/route.sha
+	$(ECO1_ENV) $(call ECO1_TIMED,route) $(OPENROAD) flow/eco1/route.tcl -log $(ECO1_OUT)/logs/5_2_route.log
+
+# database, DEF, netlist, GDS with the partitions merged, parasitics, by
+# the top's own final stage
+$(ECO1_STAMPS)/final.sha: $(ECO1_OUT)/5_eco.odb FORCE
+	@flow/stamp $@ $< $(ECO1_BLOCK_VIEWS)/bcjr_part.gds flow/scripts/final.tcl flow/scripts/image.tcl flow/scripts/corners.tcl $(ECO1_SETTINGS) $(TOP_SDC_ALL)
+
+$(ECO1_OUT)/6_final.odb $(ECO1_OUT)/6_final.v $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/6_final.spef &: $(ECO1_STAMPS)/final.sha
+	$(ECO1_ENV) FINAL_INPUT=5_eco $(call ECO1_TIMED,final) $(OPENROAD) flow/scripts/final.tcl -log $(ECO1_OUT)/logs/6_final.log
+	$(PYTHON) flow/handoff/gds.py $(ECO1_OUT)/6_final.gds bcjr_top bcjr_part
+
+# AHB input paths in each sign-off mode, on the start and on the result
+$(ECO1_OUT)/reports/eco1_ahb_start_%.rpt: $(ECO1_STAMPS)/patch.sha flow/eco1/timing.tcl
+	$(ECO1_ENV) MODE=$* LABEL=start TIMING_DB=$(ECO1_START) TIMING_SPEF=$(ECO1_START_DIR)/6_final.spef \
+	  $(OPENROAD) flow/eco1/timing.tcl -log $(ECO1_OUT)/logs/timing_start_$*.log
+
+$(ECO1_OUT)/reports/eco1_ahb_final_%.rpt: $(ECO1_OUT)/6_final.odb flow/eco1/timing.tcl
+	$(ECO1_ENV) MODE=$* LABEL=final TIMING_DB=$(ECO1_OUT)/6_final.odb TIMING_SPEF=$(ECO1_OUT)/6_final.spef \
+	  $(OPENROAD) flow/eco1/timing.tcl -log $(ECO1_OUT)/logs/timing_final_$*.log
+
+ECO1_TIMING_REPORTS = $(foreach label,start final,$(foreach mode,$(ECO1_MODES),$(ECO1_OUT)/reports/eco1_ahb_$(label)_$(mode).rpt))
+
+eco1-report: $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/bcjr_top.json $(ECO1_TIMING_REPORTS)
+	cat $(addprefix $(ECO1_OUT)/reports/,eco1_patch.rpt eco1_patch_hold.rpt eco1_route.rpt) $(ECO1_TIMING_REPORTS) \
+	  $(foreach step,synth cones_released cones_patched patch route final,$(ECO1_OUT)/reports/time_$(step).txt) > $(ECO1_OUT)/reports/eco1_summary.rpt
+	@cat $(ECO1_OUT)/reports/eco1_summary.rpt
+
+# sign-off of the ECO's layout against the start
+eco1-signoff: eco1-report
+	signoff run signoff/eco1.toml -D eco=$(ECO1_OUT) -D start=$(ECO1_START_DIR) -D views=$(ECO1_BLOCK_VIEWS) \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1
