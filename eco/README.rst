@@ -161,3 +161,63 @@ the one removed gate listed. The detailed route of the changed nets had
 not yet ended without markers on the ECO's own nets, so the final stage,
 the timing reports and the ECO's sign-off have not run, and ECO 1 is part
 of no release.
+
+Trial on release 1.0
+--------------------
+
+The stage ran on release 1.0's top and partition views, four threads a
+tool. The new logic is an OR5 and an OR4 (``ahb_haddr[11:5]`` with the
+select term) into an AND3 that replaces the register's OA211, and seven
+BUFx2 hold buffers in front of the register's own hold buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - endpoints with a new cone
+     - 1 of 6,967 (``u_regfile.data_index[3]``)
+   * - cells added, removed, resized, moved
+     - 10, 1 (``_20175_``), 0, 0
+   * - nets routed
+     - 20 changed, and ``net2787`` (the register's scan enable) in the way
+   * - router markers on the ECO's nets and cells
+     - 1 short after the first round, 0 after the second
+   * - router markers on wiring that the ECO left alone
+     - 276, the same as on the unchanged database
+   * - whole design, extracted (SS setup, FF hold)
+     - 19.9 ps and 6.9 ps, as before
+   * - run time (synthesis, cones, patch, route, final)
+     - 6 s, 18 s, 3.1 min, 61 min (two rounds), 2.9 min
+
+.. list-table:: AHB input slack in ps, before and after
+   :header-rows: 1
+
+   * - paths
+     - func, SS setup
+     - func, FF hold
+     - shift, FF hold
+   * - ``ahb_haddr[5]``
+     - 495.7, 219.2
+     - 92.6, 193.4
+     - 76.9, 177.7
+   * - ``ahb_haddr[6]`` to ``ahb_haddr[11]``
+     - none, 444.5
+     - none, 91.7
+     - none, 76.1
+   * - other AHB inputs
+     - 291.1, 219.3
+     - 92.2, 92.3
+     - 76.5, 76.6
+
+The hold buffers delay every path into the register, so the worst AHB
+input's setup slack at SS falls from 291.1 to 219.3 ps. Capture mode gives
+the same figures as func.
+
+The frozen check of sign-off passes on this result, with
+``cells_added = 10``, ``cells_moved = 0`` and ``nets_rerouted = 92``. Only
+22 of those nets changed in shape. In the other 70, all with the clock
+tree's non-default rule, the router has rewritten the tapered segments
+next to pins with the rule's name and the same geometry, so the
+``nets_rerouted`` goal fails. The other checks have not been run on the
+ECO's layout.

@@ -87,8 +87,15 @@ $(ECO1_OUT)/5_1_patch.odb: $(ECO1_STAMPS)/patch.sha
 $(ECO1_STAMPS)/route.sha: $(ECO1_OUT)/5_1_patch.odb FORCE
 	@flow/stamp $@ $< flow/eco1/route.tcl $(ECO1_SETTINGS)
 
+# A round that finds a routed net in the way of the ECO's nets asks for
+# another, with that net unrouted, in a new session.
 $(ECO1_OUT)/5_eco.odb: $(ECO1_STAMPS)/route.sha
-	$(ECO1_ENV) $(call ECO1_TIMED,route) $(OPENROAD) flow/eco1/route.tcl -log $(ECO1_OUT)/logs/5_2_route.log
+	rm -f $@ $(ECO1_OUT)/eco1_route_again
+	$(call ECO1_TIMED,route) sh -c 'for round in 1 2 3; do \
+	  $(ECO1_ENV) ROUTE_ROUND=$$round $(OPENROAD) flow/eco1/route.tcl -log $(ECO1_OUT)/logs/5_2_route_$$round.log || exit 1; \
+	  [ -f $(ECO1_OUT)/eco1_route_again ] || break; \
+	done'
+	test -f $@
 
 # database, DEF, netlist, GDS with the partitions merged, parasitics, by
 # the top's own final stage
@@ -111,7 +118,7 @@ $(ECO1_OUT)/reports/eco1_ahb_final_%.rpt: $(ECO1_OUT)/6_final.odb flow/eco1/timi
 ECO1_TIMING_REPORTS = $(foreach label,start final,$(foreach mode,$(ECO1_MODES),$(ECO1_OUT)/reports/eco1_ahb_$(label)_$(mode).rpt))
 
 eco1-report: $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/bcjr_top.json $(ECO1_TIMING_REPORTS)
-	cat $(addprefix $(ECO1_OUT)/reports/,eco1_patch.rpt eco1_patch_hold.rpt eco1_route.rpt) $(ECO1_TIMING_REPORTS) \
+	cat $(addprefix $(ECO1_OUT)/reports/,eco1_patch.rpt eco1_patch_hold.rpt) $(wildcard $(ECO1_OUT)/reports/eco1_route_[0-9].rpt) $(ECO1_TIMING_REPORTS) \
 	  $(foreach step,synth cones_released cones_patched patch route final,$(ECO1_OUT)/reports/time_$(step).txt) > $(ECO1_OUT)/reports/eco1_summary.rpt
 	@cat $(ECO1_OUT)/reports/eco1_summary.rpt
 

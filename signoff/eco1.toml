@@ -37,12 +37,12 @@ figure = "cells_moved"
 max = 0
 
 # Pins change on the six new inputs, the four nets that the old root gate
-# read, the three new gates' outputs and at most 8 buffer nets: 21. The
-# router also reroutes neighbours where it meets a violation, so the bound
-# is twice that.
+# read, the three new gates' outputs and at most 8 buffer nets, and the old
+# root's output net goes: 22. The router also reroutes a neighbour that is
+# in the way, so the bound is twice that.
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 44
 
 [[macro]]
 name = "fakeregfile_64x64"
