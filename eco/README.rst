@@ -94,6 +94,9 @@ and ``reports/eco1_summary.rpt`` collects the figures.
    * - detailed route
      - ``flow/eco1/route.tcl``
      - ``5_eco.odb``, ``reports/eco1_route.rpt``
+   * - the start's wiring back on every net that the ECO did not change
+     - ``flow/eco1/keep.tcl``
+     - ``5_3_keep.odb``, ``reports/eco1_keep.rpt``
    * - database, DEF, netlist, GDS with the partitions merged, parasitics
      - ``flow/scripts/final.tcl``, then ``flow/handoff/gds.py``
      - ``6_final.*``
@@ -143,6 +146,18 @@ loses its wires, and the router runs again. Every marker left at the end
 must lie between nets and cells that the ECO did not touch. Sign-off holds
 nets with the non-default rule to the LEF's spacing, and the release passed
 its routing and DRC checks with this wiring.
+
+The router writes back more than the ECO's nets: on release 1.0 it
+rewrote 70 clock nets with the non-default rule whose shapes it did not
+move, and 44 others in another order, so sign-off's ``nets_rerouted``
+read 92. The keep stage therefore compares every other net's wire with the
+start's, item by item (paths, points, vias, rules, rectangles), and where
+they differ and the changed points lie more than 2 um from every wire of
+the ECO's nets, it writes the start's wire back. Each copy is decoded
+again and must equal the start's items and raw words; otherwise the stage
+fails. ``make check-eco1-keep-fault`` moves one point of the first copy by
+one unit and must see that failure. A net whose pins changed but that the
+ECO's list lacks also fails the stage.
 
 ``signoff/eco1.toml`` signs the ECO off with the top's limits, the patched
 RTL (``build/eco1/bcjr_top.json``, which names the files of the patched

@@ -97,13 +97,32 @@ $(ECO1_OUT)/5_eco.odb: $(ECO1_STAMPS)/route.sha
 	done'
 	test -f $@
 
+# the start's wiring back on every net that the ECO did not change
+$(ECO1_STAMPS)/keep.sha: $(ECO1_OUT)/5_eco.odb FORCE
+	@flow/stamp $@ $< $(ECO1_START) $(ECO1_OUT)/eco1_route_nets.txt flow/eco1/keep.tcl $(ECO1_SETTINGS)
+
+$(ECO1_OUT)/5_3_keep.odb: $(ECO1_STAMPS)/keep.sha
+	$(ECO1_ENV) ECO_START=$(ECO1_START) $(call ECO1_TIMED,keep) $(OPENROAD) flow/eco1/keep.tcl -log $(ECO1_OUT)/logs/5_3_keep.log
+
+# The copy check of the keep stage fails on a planted fault: one point of
+# the first copied wire moved by one unit.
+.PHONY: check-eco1-keep-fault
+check-eco1-keep-fault: $(ECO1_OUT)/5_eco.odb
+	@mkdir -p $(ECO1_OUT)/fault
+	@if $(ECO1_ENV) OUT_DIR=$(ECO1_OUT)/fault ECO_START=$(ECO1_START) KEEP_FAULT=1 ECO_ROUTED=$(ECO1_OUT)/5_eco.odb \
+	    ECO_NETS=$(ECO1_OUT)/eco1_route_nets.txt $(OPENROAD) flow/eco1/keep.tcl -log $(ECO1_OUT)/fault/keep.log > /dev/null 2>&1; then \
+	  echo "FAIL check-eco1-keep-fault: the keep stage passed a moved point"; exit 1; \
+	fi
+	@grep -q "differs from the start" $(ECO1_OUT)/fault/keep.log || { echo "FAIL check-eco1-keep-fault: no copy difference reported"; exit 1; }
+	@echo "PASS check-eco1-keep-fault: $$(grep -o 'the copy of [^ ]* differs.*' $(ECO1_OUT)/fault/keep.log | head -1)"
+
 # database, DEF, netlist, GDS with the partitions merged, parasitics, by
 # the top's own final stage
-$(ECO1_STAMPS)/final.sha: $(ECO1_OUT)/5_eco.odb FORCE
+$(ECO1_STAMPS)/final.sha: $(ECO1_OUT)/5_3_keep.odb FORCE
 	@flow/stamp $@ $< $(ECO1_BLOCK_VIEWS)/bcjr_part.gds flow/scripts/final.tcl flow/scripts/image.tcl flow/scripts/corners.tcl $(ECO1_SETTINGS) $(TOP_SDC_ALL)
 
 $(ECO1_OUT)/6_final.odb $(ECO1_OUT)/6_final.v $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/6_final.spef &: $(ECO1_STAMPS)/final.sha
-	$(ECO1_ENV) FINAL_INPUT=5_eco $(call ECO1_TIMED,final) $(OPENROAD) flow/scripts/final.tcl -log $(ECO1_OUT)/logs/6_final.log
+	$(ECO1_ENV) FINAL_INPUT=5_3_keep $(call ECO1_TIMED,final) $(OPENROAD) flow/scripts/final.tcl -log $(ECO1_OUT)/logs/6_final.log
 	$(PYTHON) flow/handoff/gds.py $(ECO1_OUT)/6_final.gds bcjr_top bcjr_part
 
 # AHB input paths in each sign-off mode, on the start and on the result
@@ -118,11 +137,19 @@ $(ECO1_OUT)/reports/eco1_ahb_final_%.rpt: $(ECO1_OUT)/6_final.odb flow/eco1/timi
 ECO1_TIMING_REPORTS = $(foreach label,start final,$(foreach mode,$(ECO1_MODES),$(ECO1_OUT)/reports/eco1_ahb_$(label)_$(mode).rpt))
 
 eco1-report: $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/bcjr_top.json $(ECO1_TIMING_REPORTS)
-	cat $(addprefix $(ECO1_OUT)/reports/,eco1_patch.rpt eco1_patch_hold.rpt) $(wildcard $(ECO1_OUT)/reports/eco1_route_[0-9].rpt) $(ECO1_TIMING_REPORTS) \
-	  $(foreach step,synth cones_released cones_patched patch route final,$(ECO1_OUT)/reports/time_$(step).txt) > $(ECO1_OUT)/reports/eco1_summary.rpt
+	{ cat $(addprefix $(ECO1_OUT)/reports/,eco1_patch.rpt eco1_patch_hold.rpt) $(wildcard $(ECO1_OUT)/reports/eco1_route_[0-9].rpt); \
+	  grep -v '^copied back' $(ECO1_OUT)/reports/eco1_keep.rpt; cat $(ECO1_TIMING_REPORTS) \
+	  $(foreach step,synth cones_released cones_patched patch route keep final,$(ECO1_OUT)/reports/time_$(step).txt); } > $(ECO1_OUT)/reports/eco1_summary.rpt
 	@cat $(ECO1_OUT)/reports/eco1_summary.rpt
 
 # sign-off of the ECO's layout against the start
 eco1-signoff: eco1-report
 	signoff run signoff/eco1.toml -D eco=$(ECO1_OUT) -D start=$(ECO1_START_DIR) -D views=$(ECO1_BLOCK_VIEWS) \
 	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1
+
+# The ECO configuration's checks of the patched sources (continuous
+# integration): the lock, the patched RTL and design file, and the bench
+# with the new test, run from the project's root.
+.PHONY: ci-eco1
+ci-eco1: $(ECO1_OUT)/bcjr_top.json
+	signoff run signoff/eco1.toml -D eco=$(ECO1_OUT) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco1
