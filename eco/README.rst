@@ -31,6 +31,9 @@ database from them. The change is kept in ``eco1.patch`` instead:
        twelve runs at most, and it already had twelve.
    * - ``doc/interface.rst``
      - Section Registers.
+   * - ``doc/verification.rst``
+     - The ``ahb`` run's row in section Testbench runs names
+       ``ahb_alias`` and what it shows.
    * - ``signoff/bcjr_top.toml``
      - The unread-input allowance for ``ahb_haddr[6]`` to ``ahb_haddr[11]``
        is removed.

@@ -142,10 +142,52 @@ eco1-report: $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/bcjr_top.json $(ECO1_TIMING_REP
 	  $(foreach step,synth cones_released cones_patched patch route keep final,$(ECO1_OUT)/reports/time_$(step).txt); } > $(ECO1_OUT)/reports/eco1_summary.rpt
 	@cat $(ECO1_OUT)/reports/eco1_summary.rpt
 
-# sign-off of the ECO's layout against the start
+# sign-off of the ECO's layout against the start, and the own checks that
+# the change can reach
+# The partition's database, netlist and parasitics are the start release's,
+# in the folder above its views. ECO1_RECORD=--record or --release goes to
+# the sign-off run. Every check runs, and the summary fails afterwards.
+ECO1_PART_DIR = $(patsubst %/,%,$(dir $(ECO1_BLOCK_VIEWS)))
+ECO1_CHECKS := $(BUILD)/eco1_checks
+ECO1_RECORD ?=
+ECO1_OWN_CHECKS := eco1-check-flat eco1-check-scan eco1-check-chains
+.PHONY: eco1-signoff eco1-verdicts $(ECO1_OWN_CHECKS) $(addprefix eco1-verdict-,signoff $(ECO1_OWN_CHECKS))
+
 eco1-signoff: eco1-report
-	signoff run signoff/eco1.toml -D eco=$(ECO1_OUT) -D start=$(ECO1_START_DIR) -D views=$(ECO1_BLOCK_VIEWS) \
-	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1
+	@rm -rf $(ECO1_CHECKS)/verdicts
+	-$(MAKE) --no-print-directory -k eco1-verdicts
+	CHECKS=$(ECO1_CHECKS)/verdicts flow/signoff_summary eco1-signoff $(ECO1_OWN_CHECKS)
+
+eco1-verdicts: $(addprefix eco1-verdict-,signoff $(ECO1_OWN_CHECKS))
+
+eco1-verdict-signoff:
+	CHECKS=$(ECO1_CHECKS)/verdicts flow/run_check eco1-signoff signoff run signoff/eco1.toml $(ECO1_RECORD) \
+	  -D eco=$(ECO1_OUT) -D start=$(ECO1_START_DIR) -D views=$(ECO1_BLOCK_VIEWS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1
+
+$(addprefix eco1-verdict-,$(ECO1_OWN_CHECKS)): eco1-verdict-%:
+	CHECKS=$(ECO1_CHECKS)/verdicts flow/run_check $* $(MAKE) --no-print-directory $*
+
+# flat timing of the ECO's top with the release's partitions, every mode at
+# SS and FF, and the top on the partition's views beside it
+eco1-check-flat:
+	TOP_NETLIST=$(ECO1_OUT)/6_final.v TOP_SPEF=$(ECO1_OUT)/6_final.spef \
+	  PART_NETLIST=$(ECO1_PART_DIR)/6_final.v PART_SPEF=$(ECO1_PART_DIR)/6_final.spef THREADS=$(THREADS) \
+	  SESSION_THREADS=$(FLAT_SESSION_THREADS) PART_VIEWS=$(ECO1_BLOCK_VIEWS) EXCERPT=$(ECO1_OUT)/reports/eco1_flat_timing.txt \
+	  tests/flat/run_flat.sh $(ECO1_CHECKS)/flat "func shift capture" "SS FF"
+
+# The ECO keeps the start's chains, so their stitching report is the start's.
+$(ECO1_OUT)/reports/scan_chains.rpt: $(ECO1_START_DIR)/reports/scan_chains.rpt
+	cp $< $@
+
+# shift through every chain of the block, with the checks' planted faults
+eco1-check-scan: $(ECO1_OUT)/reports/scan_chains.rpt
+	tests/scan/run_top_shift.sh $(ECO1_OUT)/6_final.odb $(ECO1_OUT)/reports/scan_chains.rpt \
+	  $(ECO1_PART_DIR)/6_final.odb $(ECO1_PART_DIR)/reports/scan_chains.rpt $(ECO1_CHECKS)/shift_top
+
+# chains traced on the ECO's database, with the same planted faults
+eco1-check-chains:
+	$(call chain_check,bcjr_part,$(ECO1_PART_DIR)/6_final.odb,$(ECO1_CHECKS)/chains_block,)
+	$(call chain_check,bcjr_top,$(ECO1_OUT)/6_final.odb,$(ECO1_CHECKS)/chains_top,cut:broken swap:ends+spread bypass:unchained plain_flop:unlisted mixed:mixed synchronizer_tail:synchronizer partition_clock:balance,BLOCK_CHAINS=$(ECO1_CHECKS)/chains_block/chains.txt)
 
 # The ECO configuration's checks of the patched sources (continuous
 # integration): the lock, the patched RTL and design file, and the bench

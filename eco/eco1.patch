@@ -323,3 +323,28 @@ ECO 1: the register file decodes ahb_haddr[11:6], so offsets from 0x40 up are un
  names = ["ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
  reason = "The highest writable bit is STATUS.format_error at bit 8. SCALE and the taps take bits 7 to 0 and CTRL.commit bit 0, so write data bits 31 to 9 are never stored (siena-bcjr interface, section Registers)."
  
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -112,10 +112,18 @@
+        a commit crosses; AHB transfers during and just after the reset
+    * - ``both_resets``
+      - both resets together from a state reached by random traffic
+-   * - ``ahb``
+-     - every register, byte-lane writes, unmapped addresses, commit while
+-       pending; ``STATUS.overflow`` reads 0 after reset and after a write
+-       of 1
++   * - ``ahb``, then ``ahb_alias`` in the same run
++     - every register, byte-lane writes, unmapped addresses (0x20 to 0x3F,
++       and every offset from 0x40 up), commit while pending;
++       ``STATUS.overflow`` reads 0 after reset and after a write of 1.
++       ``ahb_alias``: writes to ``CTRL`` and ``STATUS`` at offsets above
++       0x3F (0x040, 0x400, 0x404, 0xFC0 and others, in bytes, halfwords and
++       words) make no commit and clear no flag, every transfer ends OKAY
++       with no wait state, four 64-byte blocks above the map read 0, and
++       the first 64 bytes behave as before. It fails on the RTL without
++       ECO 1 (``STATUS`` reads ``00000105`` after a write of 1 to 0x040).
++       The two tests share one run, since a bench may have twelve runs at
++       most.
+    * - ``extremes``
+      - clipped branch metrics and wrapping state metrics
+    * - ``shift_clock``
