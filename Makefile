@@ -60,7 +60,7 @@ check-floorplan-top: $(BUILD)/bcjr_top/3_place.odb
 SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 6
 .PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: ci-function ci-flow ci-early ci-checks ci-eco1
+ci: ci-function ci-flow ci-early ci-checks ci-eco1 check-eco1-alias
 
 ci-function:
 	signoff run signoff/bcjr_part.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function

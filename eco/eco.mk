@@ -150,7 +150,7 @@ eco1-report: $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/bcjr_top.json $(ECO1_TIMING_REP
 ECO1_PART_DIR = $(patsubst %/,%,$(dir $(ECO1_BLOCK_VIEWS)))
 ECO1_CHECKS := $(BUILD)/eco1_checks
 ECO1_RECORD ?=
-ECO1_OWN_CHECKS := eco1-check-flat eco1-check-scan eco1-check-chains
+ECO1_OWN_CHECKS := eco1-check-flat eco1-check-scan eco1-check-chains check-eco1-alias
 .PHONY: eco1-signoff eco1-verdicts $(ECO1_OWN_CHECKS) $(addprefix eco1-verdict-,signoff $(ECO1_OWN_CHECKS))
 
 eco1-signoff: eco1-report
@@ -195,3 +195,9 @@ eco1-check-chains:
 .PHONY: ci-eco1
 ci-eco1: $(ECO1_OUT)/bcjr_top.json
 	signoff run signoff/eco1.toml -D eco=$(ECO1_OUT) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco1
+
+# ahb_alias passes on the patched RTL and fails on the released register
+# file (continuous integration and the ECO's sign-off)
+.PHONY: check-eco1-alias
+check-eco1-alias: $(ECO1_OUT)/src.done
+	tests/eco1/check_alias.sh $(ECO1_OUT)/src $(ECO1_CHECKS)/alias
