@@ -148,6 +148,7 @@ eco1-report: $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/bcjr_top.json $(ECO1_TIMING_REP
 # in the folder above its views. ECO1_RECORD=--record or --release goes to
 # the sign-off run. Every check runs, and the summary fails afterwards.
 ECO1_PART_DIR = $(patsubst %/,%,$(dir $(ECO1_BLOCK_VIEWS)))
+ECO1_PART_REPORT ?= $(ECO1_PART_DIR)/../signoff/release_part/report.json
 ECO1_CHECKS := $(BUILD)/eco1_checks
 ECO1_RECORD ?=
 ECO1_OWN_CHECKS := eco1-check-flat eco1-check-scan eco1-check-chains check-eco1-alias
@@ -162,7 +163,8 @@ eco1-verdicts: $(addprefix eco1-verdict-,signoff $(ECO1_OWN_CHECKS))
 
 eco1-verdict-signoff:
 	CHECKS=$(ECO1_CHECKS)/verdicts flow/run_check eco1-signoff signoff run signoff/eco1.toml $(ECO1_RECORD) \
-	  -D eco=$(ECO1_OUT) -D start=$(ECO1_START_DIR) -D views=$(ECO1_BLOCK_VIEWS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1
+	  -D eco=$(ECO1_OUT) -D start=$(ECO1_START_DIR) -D views=$(ECO1_BLOCK_VIEWS) -D part_report=$(ECO1_PART_REPORT) \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1
 
 $(addprefix eco1-verdict-,$(ECO1_OWN_CHECKS)): eco1-verdict-%:
 	CHECKS=$(ECO1_CHECKS)/verdicts flow/run_check $* $(MAKE) --no-print-directory $*

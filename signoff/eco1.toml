@@ -2,12 +2,14 @@ include = ["signoff/bcjr_top.limits.toml", "signoff/bcjr_top.bumps.toml"]
 design = "$eco/bcjr_top.json"
 patience = 6
 
-# The ECO's results, the released top that it starts from and that release's
-# partition views. make eco1-signoff sets them from the stage's variables.
+# The ECO's results, the released top that it starts from, that release's
+# partition views and the partition's release run of sign-off, which the
+# levels check reads. make eco1-signoff sets them from the stage's variables.
 [vars]
 eco = "build/eco1"
 start = "build/bcjr_top"
 views = "build/bcjr_part/views"
+part_report = "build/signoff/release_part/report.json"
 
 [files]
 synth = "$eco/1_synth.v"
@@ -57,6 +59,7 @@ name = "bcjr_part"
 lef = "$views/bcjr_part.lef"
 gds = "$views/bcjr_part.gds"
 lib = { slow = "$views/bcjr_part_SS.lib", typical = "$views/bcjr_part_TT.lib", fast = "$views/bcjr_part_FF.lib" }
+report = "$part_report"
 
 [[mode]]
 name = "func"
