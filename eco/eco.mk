@@ -110,11 +110,11 @@ $(ECO1_OUT)/5_3_keep.odb: $(ECO1_STAMPS)/keep.sha
 check-eco1-keep-fault: $(ECO1_OUT)/5_eco.odb
 	@mkdir -p $(ECO1_OUT)/fault
 	@if $(ECO1_ENV) OUT_DIR=$(ECO1_OUT)/fault ECO_START=$(ECO1_START) KEEP_FAULT=1 ECO_ROUTED=$(ECO1_OUT)/5_eco.odb \
-	    ECO_NETS=$(ECO1_OUT)/eco1_route_nets.txt $(OPENROAD) flow/eco1/keep.tcl -log $(ECO1_OUT)/fault/keep.log > /dev/null 2>&1; then \
+	    ECO_NETS=$(ECO1_OUT)/eco1_route_nets.txt $(OPENROAD) flow/eco1/keep.tcl -log $(ECO1_OUT)/fault/keep.log > $(ECO1_OUT)/fault/keep.out 2>&1; then \
 	  echo "FAIL check-eco1-keep-fault: the keep stage passed a moved point"; exit 1; \
 	fi
-	@grep -q "differs from the start" $(ECO1_OUT)/fault/keep.log || { echo "FAIL check-eco1-keep-fault: no copy difference reported"; exit 1; }
-	@echo "PASS check-eco1-keep-fault: $$(grep -o 'the copy of [^ ]* differs.*' $(ECO1_OUT)/fault/keep.log | head -1)"
+	@grep -q "differs from the start" $(ECO1_OUT)/fault/keep.out || { echo "FAIL check-eco1-keep-fault: no copy difference reported, see $(ECO1_OUT)/fault/keep.out"; exit 1; }
+	@echo "PASS check-eco1-keep-fault: $$(grep -o 'the copy of [^ ]* differs.*' $(ECO1_OUT)/fault/keep.out | head -1)"
 
 # database, DEF, netlist, GDS with the partitions merged, parasitics, by
 # the top's own final stage
