@@ -203,3 +203,30 @@ ci-eco1: $(ECO1_OUT)/bcjr_top.json
 .PHONY: check-eco1-alias
 check-eco1-alias: $(ECO1_OUT)/src.done
 	tests/eco1/check_alias.sh $(ECO1_OUT)/src $(ECO1_CHECKS)/alias
+
+# Hand-off views of the ECO's top, by the hand-off scripts of the frozen
+# flow, beside a copy of the start release's partition views, then the
+# views check with its planted missing pin
+ECO1_HANDOFF := $(BUILD)/eco1_handoff
+ECO1_PART_HANDOFF ?= $(ECO1_PART_DIR)/../handoff/bcjr_part
+ECO1_HANDOFF_ENV = LEVEL_DIR=flow/eco1 OUT_DIR=$(ECO1_OUT) THREADS=4 HANDOFF_DIR=$(ECO1_HANDOFF)/bcjr_top \
+  WORK_DIR=$(ECO1_HANDOFF)/work/bcjr_top TMPDIR=/tmp BLOCK_VIEWS=$(ECO1_BLOCK_VIEWS)
+.PHONY: eco1-views
+eco1-views: $(ECO1_OUT)/6_final.gds
+	rm -rf $(ECO1_HANDOFF)
+	mkdir -p $(ECO1_HANDOFF)/work/bcjr_top $(ECO1_HANDOFF)/bcjr_top
+	cp -r $(ECO1_PART_HANDOFF) $(ECO1_HANDOFF)/bcjr_part
+	$(ECO1_HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl -log $(ECO1_HANDOFF)/work/bcjr_top/abstract.log > /dev/null
+	for mode in $(HANDOFF_MODES); do \
+	  $(ECO1_HANDOFF_ENV) MODE=$$mode $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl -log $(ECO1_HANDOFF)/work/bcjr_top/constraints_$$mode.log > /dev/null || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(ECO1_HANDOFF_ENV) CORNER=$$corner $(HANDOFF_OPENROAD) flow/handoff/model.tcl -log $(ECO1_HANDOFF)/work/bcjr_top/model_$$corner.log > /dev/null || exit 1; \
+	done
+	cp $(ECO1_OUT)/6_final.spef $(ECO1_HANDOFF)/bcjr_top/bcjr_top.spef
+	cp $(ECO1_OUT)/6_final.gds $(ECO1_HANDOFF)/bcjr_top/bcjr_top.gds
+	$(MAKE) --no-print-directory HANDOFF=$(ECO1_HANDOFF) HANDOFF_WORK=$(ECO1_HANDOFF)/work eco1-views-check
+
+.PHONY: eco1-views-check
+eco1-views-check:
+	$(call views_check,bcjr_top)
