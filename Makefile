@@ -31,7 +31,7 @@ include flow/scan.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include tests/ir/ir.mk tests/layout/layout.mk tests/flat/flat.mk
-include eco/eco.mk
+include eco/eco.mk tests/release/release.mk
 
 # Floorplan and scan targets of a placed level, and the same check on
 # planted faults, each of which must fail

@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Compares the final files of two builds of the frozen design.
+
+Usage: compare_builds.py RELEASE_BUILD THIS_BUILD [--fault]
+
+Each level's synthesized netlist, final database, DEF, netlist, parasitics
+and GDS, and the partition's views, must be equal byte for byte, except for
+the dates that the writers stamp: the SPEF's *DATE line and the GDS's
+library and structure dates (BGNLIB and BGNSTR). With --fault, one byte of
+the first compared file's copy is changed, and the comparison must find it.
+A missing file fails.
+"""
+import struct
+import sys
+from pathlib import Path
+
+FILES = {
+    "bcjr_part": ["1_synth.v", "6_final.odb", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds",
+                  "views/bcjr_part.lef", "views/bcjr_part_whole.lef", "views/bcjr_part.gds",
+                  "views/bcjr_part_SS.lib", "views/bcjr_part_FF.lib", "views/bcjr_part_TT.lib"],
+    "bcjr_top": ["1_synth.v", "6_final.odb", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds"],
+}
+
+
+def gds_without_dates(data):
+    """The GDS stream with the 12 date words of BGNLIB and BGNSTR zeroed."""
+    out = bytearray(data)
+    at = 0
+    while at + 4 <= len(out):
+        length, kind = struct.unpack(">HH", out[at:at + 4])
+        if length < 4:
+            raise ValueError(f"GDS record of length {length} at byte {at}")
+        if kind in (0x0102, 0x0502):
+            out[at + 4:at + 28] = bytes(24)
+        at += length
+        if kind == 0x0400:  # ENDLIB
+            break
+    return bytes(out)
+
+
+def spef_without_date(data):
+    lines = data.split(b"\n")
+    return b"\n".join(line for line in lines if not line.startswith(b"*DATE "))
+
+
+def normal(name, data):
+    if name.endswith(".gds"):
+        return gds_without_dates(data)
+    if name.endswith(".spef"):
+        return spef_without_date(data)
+    return data
+
+
+def main():
+    args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
+    fault = "--fault" in sys.argv
+    if len(args) != 2:
+        print(__doc__)
+        return 2
+    release, this = Path(args[0]), Path(args[1])
+    failures = 0
+    compared = 0
+    for level, names in FILES.items():
+        for name in names:
+            a, b = release / level / name, this / level / name
+            for path in (a, b):
+                if not path.is_file():
+                    print(f"FAIL {level}/{name}: {path} is missing")
+                    failures += 1
+            if not (a.is_file() and b.is_file()):
+                continue
+            data_b = b.read_bytes()
+            if fault and compared == 0:
+                middle = len(data_b) // 2
+                data_b = data_b[:middle] + bytes([data_b[middle] ^ 1]) + data_b[middle + 1:]
+            try:
+                same = normal(name, a.read_bytes()) == normal(name, data_b)
+            except ValueError as error:
+                print(f"FAIL {level}/{name}: {error}")
+                failures += 1
+                continue
+            compared += 1
+            if same:
+                print(f"same {level}/{name} ({len(data_b)} bytes)")
+            else:
+                print(f"FAIL {level}/{name}: differs from the release's")
+                failures += 1
+    if failures:
+        print(f"BUILD COMPARE FAIL: {failures} of {sum(len(n) for n in FILES.values())} files")
+        return 1
+    print(f"BUILD COMPARE PASS: {compared} files equal to the release's")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
