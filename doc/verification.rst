@@ -215,6 +215,16 @@ Own checks
    * - ``tests/flat``
      - setup and hold of the whole block in every mode, with both routed
        netlists and every partition's parasitics in one timing run
+   * - ``tests/eco1``
+     - ECO 1's bench test ``ahb_alias`` with ``ahb`` on the patched copy's
+       RTL, where both must pass, and ``ahb_alias`` on the same copy with
+       the released register file, where it must fail on an aliased write
+       (``make check-eco1-alias``)
+   * - ``tests/release``
+     - the final files of both levels and the partition's views of a
+       build, byte for byte against a release's, the dates that the SPEF
+       and GDS writers stamp aside (``make check-release-build``): the
+       frozen design still builds its release
 
 Each own check runs once on the design, where it must pass, and once on a
 planted fault (a patch marked as a deliberate test bug, a one-line edit
@@ -222,6 +232,20 @@ made on a copy of the RTL at run time, or a damaged database or
 parasitics file), where it must fail. Each has a ``check-``
 target in make, and ``make signoff`` runs all of them after the sign-off
 runs of both levels and records every verdict in ``build/checks``.
+``tests/eco1`` and ``tests/release`` are not part of ``make signoff``:
+the first runs in ``make ci`` and in ``make eco1-signoff``, the second is
+run by hand against a release's build. For ``check-eco1-alias`` the
+released register file is the fault, and ``check-release-build`` flips
+one byte of the first file that it compares.
+
+ECO 1's sign-off (``make eco1-signoff``) runs sign-off on
+``signoff/eco1.toml`` and these own checks on the ECO's database, with the
+start release's partition: flat timing in every mode at SS and FF, the
+shift simulation through every chain, and the chain trace, each with the
+planted faults that it has in ``make signoff``, and ``check-eco1-alias``.
+The ECO stage's keep step compares each wire that it copies back with the
+start's, and ``make check-eco1-keep-fault`` moves one point of a copy to
+see that comparison fail.
 
 
 Mutants
