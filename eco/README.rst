@@ -173,12 +173,35 @@ removed gate is listed under ``except``, so that list must follow
 Status
 ------
 
-The stage has been tried on release 1.0's database through placement and
-global route, and an early result passed sign-off's ``frozen`` check with
-the one removed gate listed. The detailed route of the changed nets had
-not yet ended without markers on the ECO's own nets, so the final stage,
-the timing reports and the ECO's sign-off have not run, and ECO 1 is part
-of no release.
+Run eco1-01 (``runs/eco1-01.rst``) made the stage on release 1.1's
+database, and release 1.2 (``runs/release-1.2.rst``) is the same stage from
+a fresh clone with the whole sign-off. ``make eco1-views`` writes the
+ECO's top views for the hand-off.
+
+A metal-only version
+--------------------
+
+The release has no spare cells, so ECO 1 places ten new cells and removes
+one, and its base layers differ from the release's. A metal-only version
+would have needed, within a few micrometres of ``u_regfile.data_index[3]``
+and placed in the release already:
+
+- the logic: an OR5 and an OR4, or gates that make a 7-input OR from
+  smaller ones (two NOR4 and a NAND2, say), and an AND3 to replace the
+  register's OA211. The OA211 itself could stay in place with its output
+  unloaded, so nothing would be removed;
+- the hold delay: the six address inputs reach the register with no delay
+  cell of their own, and they missed the stage's hold criterion (above)
+  by 59.2 ps. Seven BUFx2 did it here; spare delay cells, or longer wires on
+  the upper layers from the pins along the west edge, would do it without
+  new cells;
+- free tracks from the ``ahb_haddr[11:6]`` pins on the west edge to that
+  place, which the release has (the six nets routed in two rounds).
+
+Spares are placed after global placement with their inputs tied and
+``dont_touch`` set; about a dozen cells of this kind near each register
+bank of the spine would have served. With them, ``[frozen]`` could also
+keep ``base_layers``.
 
 Trial on release 1.0
 --------------------
