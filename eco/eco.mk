@@ -151,7 +151,7 @@ ECO1_PART_DIR = $(patsubst %/,%,$(dir $(ECO1_BLOCK_VIEWS)))
 ECO1_PART_REPORT ?= $(ECO1_PART_DIR)/../signoff/release_part/report.json
 ECO1_CHECKS := $(BUILD)/eco1_checks
 ECO1_RECORD ?=
-ECO1_OWN_CHECKS := eco1-check-flat eco1-check-scan eco1-check-chains check-eco1-alias
+ECO1_OWN_CHECKS := eco1-check-flat eco1-check-scan eco1-check-chains eco1-check-layout check-eco1-alias
 .PHONY: eco1-signoff eco1-verdicts $(ECO1_OWN_CHECKS) $(addprefix eco1-verdict-,signoff $(ECO1_OWN_CHECKS))
 
 eco1-signoff: eco1-report
@@ -176,6 +176,11 @@ eco1-check-flat:
 	  PART_NETLIST=$(ECO1_PART_DIR)/6_final.v PART_SPEF=$(ECO1_PART_DIR)/6_final.spef THREADS=$(THREADS) \
 	  SESSION_THREADS=$(FLAT_SESSION_THREADS) PART_VIEWS=$(ECO1_BLOCK_VIEWS) EXCERPT=$(ECO1_OUT)/reports/eco1_flat_timing.txt \
 	  tests/flat/run_flat.sh $(ECO1_CHECKS)/flat "func shift capture" "SS FF"
+
+# SLVT share, hold buffer share and utilization of the ECO's top, with the
+# check's planted faults
+eco1-check-layout:
+	$(MAKE) --no-print-directory check-layout-top LAYOUT_ODB=$(ECO1_OUT)/6_final.odb LAYOUT_WORK=$(ECO1_CHECKS)/layout
 
 # The ECO keeps the start's chains, so their stitching report is the start's.
 $(ECO1_OUT)/reports/scan_chains.rpt: $(ECO1_START_DIR)/reports/scan_chains.rpt

@@ -35,8 +35,9 @@ note database $odb
 # instances by kind
 # Cells are the standard cells that the netlist and the repairs placed.
 # Fillers (CORE_SPACER), taps and end caps, and macros (BLOCK) are counted
-# apart. Hold buffers are the resizer's hold* instances and any HB delay
-# cell, as the flow's own count takes them.
+# apart. Hold buffers are the resizer's hold* instances, an ECO's
+# eco<N>_hold* buffers and any HB delay cell, as the flow's own count
+# takes them.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set counts {cells 0 slvt 0 lvt 0 rvt 0 flops 0 buffers 0 inverters 0 hold 0 macros 0 taps 0 fillers 0}
@@ -72,7 +73,7 @@ foreach inst [$block getInsts] {
     BUF* - HB* { dict incr counts buffers }
     INV* { dict incr counts inverters }
   }
-  if {[string match hold* [$inst getName]] || [string match HB* $name]} {
+  if {[regexp {^(hold|eco[0-9]+_hold)} [$inst getName]] || [string match HB* $name]} {
     dict incr counts hold
     dict set areas hold [expr {[dict get $areas hold] + $area}]
   }
