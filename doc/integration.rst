@@ -547,6 +547,35 @@ with every sourced file written in. The sign-off helper that picks the
 reference register of each clock is replaced by the register it chose on
 the final layout, so the files read without it.
 
+Release 1.2: ECO 1
+------------------
+
+Release 1.2 is release 1.1 with ECO 1 made on the top's routed database
+(``eco/README.rst``): the register file decodes ``ahb_haddr[11:6]`` as
+well, so the register map no longer repeats every 64 bytes across the
+block's 4 KB window. An access at offset 0x40 or above reads 0, ignores
+writes and ends OKAY with no wait state, as the unmapped offsets 0x20 to
+0x3F do (siena-bcjr interface, section Registers, in the patched copy).
+A driver that used an aliased offset must use the offset below 0x40.
+
+For an integrator:
+
+- The pins, their order and places, the outline and the supply straps
+  are those of release 1.1, and so is the abstract (``bcjr_top.lef`` is
+  equal). The partition and all of its views are release 1.1's.
+- ``ahb_haddr[6]`` to ``ahb_haddr[11]`` now load the register file. The
+  top's timing models gain their setup and hold arcs, and their pin
+  capacitance (3.0 fF at SS) replaces 0. The other AHB inputs' budgets
+  are unchanged.
+- Ten cells were added near the register file and one removed; every
+  other cell is where it was, and the clock tree is unchanged.
+- ``make eco1-views`` writes the top's views of release 1.2 into
+  ``build/eco1_handoff``, beside a copy of the partition's views of release
+  1.1, and checks them as ``make views`` does.
+
+The figures of these notes stay those of release 1.1 unless
+``runs/release-1.2.rst`` gives another.
+
 Known limitations
 -----------------
 
