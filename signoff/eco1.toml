@@ -25,13 +25,18 @@ reason = "ECO 1 replaces the gate that drove u_regfile.data_index[3] (_20175_ on
 # ECO size
 # The register's input gains a 7-input OR (ahb_haddr[5] with ahb_haddr[11:6]),
 # which takes two OR gates in this library (five inputs at most), and its
-# root gate is rebuilt: 3 logic cells. The six new inputs reach the register
-# without the hold delay that the flow gave the other AHB inputs, and the
-# release carries up to 8 buffers on one AHB input path for the same hold
-# criterion (ahb_haddr[2] to ahb_haddr[5]), so at most 11 cells are added.
+# root gate is rebuilt: 3 logic cells. The six new inputs each need a buffer
+# at their port, since the block's rule puts a buffer between every input
+# port and its logic and the release left these six unread: 6 cells. They
+# reach the register without the hold delay that the flow gave the other AHB
+# inputs, and the release carries up to 8 buffers on one AHB input path for
+# the same hold criterion (ahb_haddr[2] to ahb_haddr[5]), so at most 17
+# cells are added. The first derivation, before the first run, left out the
+# port buffers and set 11; sign-off's electrical check (port_buffers) on
+# that run's result found the six ports without a buffer.
 [[goal]]
 figure = "cells_added"
-max = 11
+max = 17
 
 # Every cell of the start is locked while the new cells are placed.
 [[goal]]
@@ -41,7 +46,8 @@ max = 0
 # Pins change on the six new inputs, the four nets that the old root gate
 # read, the three new gates' outputs and at most 8 buffer nets, and the old
 # root's output net goes: 22. The router also reroutes a neighbour that is
-# in the way, so the bound is twice that.
+# in the way, so the bound is twice that. The six port buffers' output nets
+# make 28, which the bound of 44 still covers; it is kept.
 [[goal]]
 figure = "nets_rerouted"
 max = 44

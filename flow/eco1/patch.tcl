@@ -317,6 +317,36 @@ foreach end $changed {
 array unset signatures
 compare_ends $patched_ends patched
 
+# port buffers
+# Every input port must meet a buffer before any logic (sign-off's
+# electrical check). The release left ahb_haddr[11:6] unread, so each input
+# port that had no load before and has some now gets a buffer of its own,
+# placed at its pin; the release's AHB inputs meet a BUFx2 there too.
+set port_cell [cell_name BUFx2 RVT]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+  if {[dict get $before_nets [$net getName]] ne [list [$bterm getName]]} continue
+  set load_pins {}
+  foreach iterm [$net getITerms] {
+    lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  if {![llength $load_pins]} continue
+  set buffer [insert_buffer -buffer_cell $port_cell -load_pins $load_pins -buffer_name eco1_port -net_name eco1_port_net]
+  set output [[$block findBTerm [$bterm getName]] getNet]
+  foreach iterm [$output getITerms] {
+    set buffer_inst [$iterm getInst]
+  }
+  $buffer_inst rename [new_name port]
+  [[$buffer_inst findITerm Y] getNet] rename [new_name port_net]
+  lappend added $buffer_inst
+  set box [$bterm getBBox]
+  dict set places [$buffer_inst getName] [list [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  incr port_buffers
+}
+puts "patch: $port_buffers port buffers"
+
 # hold
 # The new inputs reach the register without the hold buffers that the flow
 # gave the old ones. They are timed as the flow's ECO timed every group A
