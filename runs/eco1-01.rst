@@ -88,6 +88,20 @@ Sign-off checks run on the result
 Before the keep stage, the same route on release 1.0's database gave
 ``nets_rerouted`` = 92.
 
+A first attempt at release 1.2 then built the same stage from a fresh
+clone at commit bbd80ea; its database, DEF and netlist were byte for byte
+those of this run. Its whole sign-off run (``make eco1-signoff``) gave
+SIGNOFF FAIL on one item: ``electrical`` found the six new inputs
+``ahb_haddr[6]`` to ``ahb_haddr[11]`` meeting logic with no buffer between
+port and gate (``port_buffers``, 18 of 19 items). Every other check passed:
+lock, design, bench (17 of 17), coverage, mutants, gatesim (24 of 24),
+size, equiv, rtl, structure, crossings, frozen, placement, macros, grid,
+routing, power, ir, drc (2,469 s), lvs, corners, parasitics, slack (54 of
+54), clocks, sdc, constrained, exceptions, levels and goals (with the first
+goals: ``cells_added`` at most 11). The own checks of that attempt were
+stopped, and the stage now puts a buffer at each new input's port
+(release 1.2).
+
 Timing
 ------
 
