@@ -126,8 +126,13 @@ stay too. Everything else becomes a new gate with the patched netlist's
 cell, and gates left without loads are removed. Afterwards every endpoint
 must have the patched netlist's signature.
 
-The six new address inputs reach the register without hold buffers. They
-are timed as the flow's own ECO times the group A inputs in shift mode
+The release left ``ahb_haddr[6]`` to ``ahb_haddr[11]`` unread, so they had
+no port buffer. Each input port that had no load before the patch and has
+loads after it gets a BUFx2 of its own at its pin, as the release's other
+inputs have, since every input port must meet a buffer before any logic
+(sign-off's ``electrical`` check, item ``port_buffers``, which failed on
+the first attempt at release 1.2 without them). The six new address inputs
+still reach the register without hold buffers. They are timed as the flow's own ECO times the group A inputs in shift mode
 (``flow/bcjr_top/eco/ports.tcl``), from the earlier of the top's and the
 partitions' mean clock arrival less 20 ps, with 10 ps of hold margin.
 BUFx2 cells go in front of the pin that the new logic drives until the
