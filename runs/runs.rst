@@ -243,3 +243,12 @@ them has run. Areas are die areas.
      - 0 (sign-off, six partitions)
      - 111,686
      - ``release-1.1.rst``
+   * - eco1-01
+     - ECO 1 on release 1.1's top: 10 cells added, 1 removed, 0 moved, ``nets_rerouted`` 22; a first release attempt on the same database failed sign-off's electrical check alone (no port buffers on the six new inputs)
+     - +29.5 (sign-off, SS)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0 (sign-off, six partitions)
+     - 111,686
+     - ``eco1-01.rst``
