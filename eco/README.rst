@@ -186,22 +186,23 @@ ECO's top views for the hand-off.
 A metal-only version
 --------------------
 
-The release has no spare cells, so ECO 1 places ten new cells and removes
-one, and its base layers differ from the release's. A metal-only version
-would have needed, within a few micrometres of ``u_regfile.data_index[3]``
-and placed in the release already:
+The release has no spare cells, so ECO 1 places fifteen new cells and
+removes one, and its base layers differ from the release's. A metal-only
+version would have needed, placed in the release already:
 
-- the logic: an OR5 and an OR4, or gates that make a 7-input OR from
-  smaller ones (two NOR4 and a NAND2, say), and an AND3 to replace the
-  register's OA211. The OA211 itself could stay in place with its output
-  unloaded, so nothing would be removed;
-- the hold delay: the six address inputs reach the register with no delay
-  cell of their own, and they missed the stage's hold criterion (above)
-  by 59.2 ps. Seven BUFx2 did it here; spare delay cells, or longer wires on
-  the upper layers from the pins along the west edge, would do it without
-  new cells;
-- free tracks from the ``ahb_haddr[11:6]`` pins on the west edge to that
-  place, which the release has (the six nets routed in two rounds).
+- the logic, within a few micrometres of ``u_regfile.data_index[3]``: an
+  OR5 and an OR4, or gates that make a 7-input OR from smaller ones (two
+  NOR4 and a NAND2, say), and an AND3 to replace the register's OA211.
+  The OA211 itself could stay in place with its output unloaded, so
+  nothing would be removed;
+- a buffer beside each of the six ``ahb_haddr[11:6]`` pins on the west
+  edge, since every input must meet a buffer before its logic;
+- the hold delay: with the port buffers the register still missed the
+  stage's hold criterion (above) by 57.9 ps. Six BUFx2 did it here;
+  spare delay cells, or longer wires on the upper layers from the pins,
+  would do it without new cells;
+- free tracks from those pins to the register, which the release has (the
+  new nets routed in one round).
 
 Spares are placed after global placement with their inputs tied and
 ``dont_touch`` set; about a dozen cells of this kind near each register
