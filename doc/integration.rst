@@ -563,15 +563,17 @@ For an integrator:
 - The pins, their order and places, the outline and the supply straps
   are those of release 1.1, and so is the abstract (``bcjr_top.lef`` is
   equal). The partition and all of its views are release 1.1's.
-- ``ahb_haddr[6]`` to ``ahb_haddr[11]`` now load the register file. The
-  top's timing models gain their setup and hold arcs, and their pin
-  capacitance (3.0 fF at SS) replaces 0. The other AHB inputs' budgets
-  are unchanged.
-- Ten cells were added near the register file and one removed; every
-  other cell is where it was, and the clock tree is unchanged.
+- ``ahb_haddr[6]`` to ``ahb_haddr[11]`` now load the register file,
+  each through a buffer at its pin. The top's timing models gain their
+  setup and hold arcs, and their pin capacitance (0.8 to 1.2 fF at SS)
+  replaces 0. The other AHB inputs' budgets are unchanged.
+- Fifteen cells were added (six at those pins, nine beside the register
+  file) and one removed; every other cell is where it was, and the clock
+  tree is unchanged.
 - ``make eco1-views`` writes the top's views of release 1.2 into
   ``build/eco1_handoff``, beside a copy of the partition's views of release
-  1.1, and checks them as ``make views`` does.
+  1.1, and checks them as ``make views`` does. On release 1.2's build the
+  check passed and found its planted pin (4 min).
 
 The figures of these notes stay those of release 1.1 unless
 ``runs/release-1.2.rst`` gives another.
