@@ -244,6 +244,14 @@ Eight threads a tool, ``SIGNOFF_CORES=6``: synthesis 6 s, cone tables
 final stage 3.4 min. The whole ``make eco1-signoff`` took 101 min: the
 stage 26 min, sign-off 39 min, the own checks 34 min.
 
+Layout
+------
+
+``runs/eco1_final.png`` is the picture that the final stage
+(``flow/scripts/image.tcl``) wrote of release 1.2's top. The fifteen new
+cells lie at the west end of the spine, beside the register file and the
+AHB pins, too small to see at this scale.
+
 What a metal-only version would need
 ------------------------------------
 

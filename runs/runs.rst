@@ -252,3 +252,12 @@ them has run. Areas are die areas.
      - 0 (sign-off, six partitions)
      - 111,686
      - ``eco1-01.rst``
+   * - release-1.2
+     - ECO 1 on release 1.1's top from a fresh clone, ``make eco1-signoff`` and ``--release``: SIGNOFF PASS, 15 cells added, 1 removed, 0 moved, 26 nets rerouted, every own check on the ECO's database passing
+     - +29.5 (sign-off, SS)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0 (sign-off, six partitions)
+     - 111,686
+     - ``release-1.2.rst``
