@@ -6,7 +6,10 @@ file decodes ``ahb_haddr[11:6]``, so an access at offset 0x40 or above
 reads 0, ignores writes and ends OKAY with no wait state, and the register
 map no longer repeats across the block's 4 KB window. The ECO is made on
 release 1.1's routed top, in a fresh clone, with release 1.1's partition
-and its views unchanged. @@VERDICT@@
+and its views unchanged. Release 1.2 is
+signed off: the ECO's sign-off run gives SIGNOFF PASS, so does its
+``--release`` run with the record compared, and every own check that the
+change reaches passes on the ECO's database. ``signoff/pending`` is empty.
 
 Commits and commands
 --------------------
@@ -21,7 +24,10 @@ the ECO started from release 1.1's build (``R`` below):
    signoff run signoff/eco1.toml --release -D eco=build/eco1 -D start=$R/bcjr_top \
      -D views=$R/bcjr_part/views -D part_report=$R/signoff/release_part/report.json -j 6 \
      --out build/signoff/release_eco1
-@@COMMANDS@@
+
+The release run started once ``make eco1-signoff`` had written the record
+(``runs/signoff.csv``, 14 rows named ``eco1``), at the same commit; the
+clone's only change was that file. ``make eco1-views`` ran after both.
 
 ``make eco1-signoff`` builds the stage (``make eco1``) and then runs
 sign-off on ``signoff/eco1.toml`` and the own checks that the change
@@ -183,7 +189,10 @@ the 14 figures were written to ``runs/signoff.csv``). It took 39 min
      - 93.3%, control logic 80.0%
      - the same
 
-@@RELEASE@@
+The ``--release`` run on the same build gave SIGNOFF PASS: 31 checks
+passed, record included (16 of 16 items, the figures within 2% of
+``runs/signoff.csv``), and 3 not applicable (antenna, rebuilt, faults). It
+took 46 min beside the own checks (drc 2,749 s).
 
 Own checks on the ECO's database
 --------------------------------

@@ -26,3 +26,17 @@ bcjr_top,setup_slack_ns,0.029451
 bcjr_top,synth_cells,11944
 bcjr_top,timed_endpoints,20733
 bcjr_top,wire_length_um,323447
+eco1,bench_steps_per_kcycle,5997
+eco1,cell_area_um2,2792.14
+eco1,core_area_um2,108525
+eco1,die_area_um2,111686
+eco1,excepted_endpoints,2968
+eco1,exceptions,26
+eco1,hold_slack_ns,0.006944
+eco1,max_delays_ns,1
+eco1,period_ns,1.111
+eco1,power_mw,278.569
+eco1,setup_slack_ns,0.029451
+eco1,synth_cells,11961
+eco1,timed_endpoints,20733
+eco1,wire_length_um,323550
