@@ -241,8 +241,10 @@ one byte of the first file that it compares.
 ECO 1's sign-off (``make eco1-signoff``) runs sign-off on
 ``signoff/eco1.toml`` and these own checks on the ECO's database, with the
 start release's partition: flat timing in every mode at SS and FF, the
-shift simulation through every chain, and the chain trace, each with the
-planted faults that it has in ``make signoff``, and ``check-eco1-alias``.
+shift simulation through every chain, the chain trace and the layout
+check, each with the planted faults that it has in ``make signoff``, and
+``check-eco1-alias``. On release 1.2 all of them passed
+(``runs/release-1.2.rst``).
 The ECO stage's keep step compares each wire that it copies back with the
 start's, and ``make check-eco1-keep-fault`` moves one point of a copy to
 see that comparison fail.
