@@ -32,15 +32,16 @@ include flow/signoff.mk
 include flow/handoff.mk
 include tests/ir/ir.mk tests/layout/layout.mk tests/flat/flat.mk
 include eco/eco.mk tests/release/release.mk
+include flow/grade.mk
 
 # Floorplan and scan targets of a placed level, and the same check on
-# planted faults, each of which must fail
+# planted faults, each of which must fail. A speed grade has its own targets.
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(THREADS)
 define floorplan_check
-	ODB=$(1) TARGETS=tests/floorplan/$(2).tcl $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl
+	ODB=$(1) TARGETS=tests/floorplan/$(2)$(GRADE).tcl $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl
 	@for fault in $(3); do \
 	  log=$(BUILD)/$(2)/reports/floorplan_fault_$$fault.log; \
-	  ODB=$(1) TARGETS=tests/floorplan/$(2).tcl FAULT=$$fault $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl > $$log 2>&1; \
+	  ODB=$(1) TARGETS=tests/floorplan/$(2)$(GRADE).tcl FAULT=$$fault $(OPENROAD_CHECK) tests/floorplan/check_floorplan.tcl > $$log 2>&1; \
 	  if grep -q '^FLOORPLAN CHECK FAIL' $$log; then \
 	    echo "check-floorplan: planted fault $$fault found"; grep -m1 '^FAIL' $$log; \
 	  else \
@@ -60,7 +61,7 @@ check-floorplan-top: $(BUILD)/bcjr_top/3_place.odb
 SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 6
 .PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: ci-function ci-flow ci-early ci-checks ci-eco1 check-eco1-alias
+ci: ci-function ci-flow ci-early ci-checks ci-eco1 check-eco1-alias ci-grade
 
 ci-function:
 	signoff run signoff/bcjr_part.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function
@@ -101,3 +102,10 @@ check-commit-reset:
 
 check-shift-order:
 	tests/shift_order/check_order.sh
+
+# 1,000 MHz grade: any target above on the grade's levels, in the grade's
+# own build folder, for example make g1000-part-final (siena-bcjr
+# specification, section 1,000 MHz grade)
+G1000_BUILD := $(BUILD)/g1000
+g1000-%: FORCE
+	$(MAKE) --no-print-directory $* GRADE=_1000 BUILD=$(G1000_BUILD)

@@ -12,12 +12,16 @@ $(BUILD)/stamps/eco1/source.sha: FORCE
 
 # A fresh copy for every change, so that no half-patched tree is reused.
 # With no fuzz allowed, a patch that no longer matches the frozen files fails.
+# The fresh copy then replaces only the files whose content differs, so that
+# a run still reading the copy (a grade's sign-off) keeps its files.
 $(ECO1_OUT)/src.done: $(BUILD)/stamps/eco1/source.sha
-	rm -rf $(ECO1_OUT)/src $@
-	mkdir -p $(ECO1_OUT)/src
+	rm -rf $(ECO1_OUT)/src.new $@
+	mkdir -p $(ECO1_OUT)/src.new $(ECO1_OUT)/src
 	@echo "eco-source: $(words $(ECO1_INPUTS)) files to $(ECO1_OUT)/src"
-	@cp --parents -p $(ECO1_INPUTS) $(ECO1_OUT)/src/
-	patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO1_OUT)/src -i $(CURDIR)/eco/eco1.patch
+	@cp --parents -p $(ECO1_INPUTS) $(ECO1_OUT)/src.new/
+	patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO1_OUT)/src.new -i $(CURDIR)/eco/eco1.patch
+	rsync -rlc --delete $(ECO1_OUT)/src.new/ $(ECO1_OUT)/src/
+	rm -rf $(ECO1_OUT)/src.new
 	touch $@
 
 # ECO 1: physical stage on a released top's routed database

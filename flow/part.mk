@@ -2,10 +2,13 @@
 
 PART_OUT := $(BUILD)/bcjr_part
 PART_STAMPS := $(BUILD)/stamps/bcjr_part
-PART_LEVEL := flow/bcjr_part
-PART_SDC := constraints/bcjr_part/flow.sdc
-PART_SDC_ALL := $(sort $(wildcard constraints/bcjr_part/*.sdc))
-PART_SETTINGS := $(PART_LEVEL)/settings.tcl flow/scripts/platform.tcl flow/scripts/session.tcl
+# A speed grade (GRADE=_1000) has its own level folder and constraints,
+# which source the released ones; both count in its stamps.
+PART_LEVEL := flow/bcjr_part$(GRADE)
+PART_BASE_LEVEL := $(if $(GRADE),flow/bcjr_part)
+PART_SDC := constraints/bcjr_part$(GRADE)/flow.sdc
+PART_SDC_ALL := $(sort $(wildcard constraints/bcjr_part/*.sdc constraints/bcjr_part$(GRADE)/*.sdc))
+PART_SETTINGS := $(PART_LEVEL)/settings.tcl $(addsuffix /settings.tcl,$(PART_BASE_LEVEL)) flow/scripts/platform.tcl flow/scripts/session.tcl
 
 # Yosys is single-threaded. Its abc hangs under a long TMPDIR.
 PART_ENV := LEVEL_DIR=$(PART_LEVEL) OUT_DIR=$(PART_OUT) SDC=$(PART_SDC) THREADS=$(THREADS) TMPDIR=/tmp
@@ -20,7 +23,7 @@ part-views: $(PART_OUT)/views/bcjr_part_FF.lib
 
 # synthesis
 $(PART_STAMPS)/synth.sha: FORCE
-	@flow/stamp $@ $(PART_RTL) flow/scripts/synth.tcl $(PART_LEVEL)/settings.tcl flow/scripts/platform.tcl
+	@flow/stamp $@ $(PART_RTL) flow/scripts/synth.tcl $(PART_LEVEL)/settings.tcl $(addsuffix /settings.tcl,$(PART_BASE_LEVEL)) flow/scripts/platform.tcl
 
 $(PART_OUT)/1_synth.v: $(PART_STAMPS)/synth.sha
 	@mkdir -p $(PART_OUT)/logs $(PART_OUT)/reports
@@ -28,7 +31,7 @@ $(PART_OUT)/1_synth.v: $(PART_STAMPS)/synth.sha
 
 # floorplan, pins, taps, scan flops and power grid
 $(PART_STAMPS)/floorplan.sha: $(PART_OUT)/1_synth.v FORCE
-	@flow/stamp $@ $< flow/scripts/floorplan.tcl $(wildcard $(PART_LEVEL)/*.tcl) $(PART_SETTINGS) $(PART_SDC_ALL)
+	@flow/stamp $@ $< flow/scripts/floorplan.tcl $(wildcard $(PART_LEVEL)/*.tcl $(addsuffix /*.tcl,$(PART_BASE_LEVEL))) $(PART_SETTINGS) $(PART_SDC_ALL)
 
 $(PART_OUT)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sha
 	$(PART_ENV) $(OPENROAD) flow/scripts/floorplan.tcl -log $(PART_OUT)/logs/2_floorplan.log

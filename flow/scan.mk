@@ -7,14 +7,14 @@ top-scan: $(TOP_OUT)/3_scan.odb
 
 # partition chains
 $(PART_STAMPS)/scan.sha: $(PART_OUT)/3_place.odb FORCE
-	@flow/stamp $@ $< flow/scripts/scan.tcl $(PART_LEVEL)/scan.tcl $(PART_SETTINGS)
+	@flow/stamp $@ $< flow/scripts/scan.tcl $(PART_LEVEL)/scan.tcl $(addsuffix /scan.tcl,$(PART_BASE_LEVEL)) $(PART_SETTINGS)
 
 $(PART_OUT)/3_scan.odb: $(PART_STAMPS)/scan.sha
 	$(PART_ENV) $(OPENROAD) flow/scripts/scan.tcl -log $(PART_OUT)/logs/3_scan.log
 
 # top chains, balanced against the partition's
 $(TOP_STAMPS)/scan.sha: $(TOP_OUT)/3_place.odb $(PART_OUT)/3_scan.odb FORCE
-	@flow/stamp $@ $< $(PART_OUT)/reports/scan_chains.rpt flow/scripts/scan.tcl $(TOP_LEVEL)/scan.tcl $(TOP_SETTINGS)
+	@flow/stamp $@ $< $(PART_OUT)/reports/scan_chains.rpt flow/scripts/scan.tcl $(TOP_LEVEL)/scan.tcl $(addsuffix /scan.tcl,$(TOP_BASE_LEVEL)) $(TOP_SETTINGS)
 
 $(TOP_OUT)/3_scan.odb: $(TOP_STAMPS)/scan.sha
 	$(TOP_ENV) $(OPENROAD) flow/scripts/scan.tcl -log $(TOP_OUT)/logs/3_scan.log
@@ -39,13 +39,14 @@ check-scan-top:
 	tests/scan/run_top_shift.sh $(SCAN_ODB) $(dir $(SCAN_ODB))reports/scan_chains.rpt $(PART_SCAN_ODB) $(dir $(PART_SCAN_ODB))reports/scan_chains.rpt $(SCAN_WORK)/shift_top
 
 # Chains traced on a database: level, database, work folder, planted
-# faults each with the failure that it must give, and further settings.
+# faults each with the failure that it must give, and further settings. A
+# speed grade's chains are read with its own level settings.
 define chain_check
 	@mkdir -p $(3)
-	ODB=$(2) LEVEL_DIR=flow/$(1) REPORT=$(3)/chains.rpt CHAINS_OUT=$(3)/chains.txt $(5) $(CHECK_OPENROAD) tests/scan/check_chains.tcl
+	ODB=$(2) LEVEL_DIR=flow/$(1)$(GRADE) REPORT=$(3)/chains.rpt CHAINS_OUT=$(3)/chains.txt $(5) $(CHECK_OPENROAD) tests/scan/check_chains.tcl
 	@for planted in $(4); do \
 	  fault=$${planted%%:*}; log=$(3)/fault_$$fault.log; \
-	  ODB=$(2) LEVEL_DIR=flow/$(1) REPORT=$(3)/fault_$$fault.rpt FAULT=$$fault $(5) $(CHECK_OPENROAD) tests/scan/check_chains.tcl > $$log 2>&1; \
+	  ODB=$(2) LEVEL_DIR=flow/$(1)$(GRADE) REPORT=$(3)/fault_$$fault.rpt FAULT=$$fault $(5) $(CHECK_OPENROAD) tests/scan/check_chains.tcl > $$log 2>&1; \
 	  grep -q '^CHAIN CHECK FAIL' $$log || { echo "check-chains: the planted fault $$fault was not found, see $$log"; exit 1; }; \
 	  for failure in $$(echo $${planted#*:} | tr + ' '); do \
 	    grep -q "^FAIL $$failure:" $$log || { echo "check-chains: the planted fault $$fault gave no $$failure failure, see $$log"; exit 1; }; \

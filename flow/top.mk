@@ -2,14 +2,21 @@
 
 TOP_OUT := $(BUILD)/bcjr_top
 TOP_STAMPS := $(BUILD)/stamps/bcjr_top
-TOP_LEVEL := flow/bcjr_top
-TOP_SDC := constraints/bcjr_top/flow.sdc
-TOP_SDC_ALL := $(sort $(wildcard constraints/bcjr_top/*.sdc))
-TOP_SETTINGS := $(TOP_LEVEL)/settings.tcl flow/scripts/platform.tcl flow/scripts/session.tcl
+# A speed grade (GRADE=_1000) has its own level folder and constraints,
+# which source the released ones, and implements release 1.2's function:
+# the top's RTL as ECO 1's patch makes it, in the patched copy of the
+# sources that the ECO's own stage makes.
+TOP_LEVEL := flow/bcjr_top$(GRADE)
+TOP_BASE_LEVEL := $(if $(GRADE),flow/bcjr_top)
+TOP_SDC := constraints/bcjr_top$(GRADE)/flow.sdc
+TOP_SDC_ALL := $(sort $(wildcard constraints/bcjr_top/*.sdc constraints/bcjr_top$(GRADE)/*.sdc))
+TOP_SETTINGS := $(TOP_LEVEL)/settings.tcl $(addsuffix /settings.tcl,$(TOP_BASE_LEVEL)) flow/scripts/platform.tcl flow/scripts/session.tcl
 TOP_BLOCK_RTL := rtl/part/bcjr_part.v
 TOP_BLOCK_VIEWS := $(PART_OUT)/views/bcjr_part.lef $(PART_OUT)/views/bcjr_part_SS.lib $(PART_OUT)/views/bcjr_part_FF.lib
+TOP_SYNTH_RTL = $(if $(GRADE),$(addprefix $(ECO1_OUT)/src/,$(TOP_RTL)),$(TOP_RTL))
+TOP_SYNTH_SOURCE := $(if $(GRADE),$(BUILD)/eco1/src.done)
 
-TOP_ENV := LEVEL_DIR=$(TOP_LEVEL) OUT_DIR=$(TOP_OUT) SDC=$(TOP_SDC) THREADS=$(THREADS) TMPDIR=/tmp
+TOP_ENV := LEVEL_DIR=$(TOP_LEVEL) OUT_DIR=$(TOP_OUT) SDC=$(TOP_SDC) THREADS=$(THREADS) TMPDIR=/tmp $(if $(GRADE),BLOCK_VIEWS=$(PART_OUT)/views)
 
 .PHONY: top-synth top-floorplan top-place
 
@@ -18,17 +25,17 @@ top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-place: $(TOP_OUT)/3_place.odb
 
 # synthesis, with the partition as a black box
-$(TOP_STAMPS)/synth.sha: FORCE
-	@flow/stamp $@ $(TOP_RTL) $(TOP_BLOCK_RTL) flow/scripts/synth.tcl $(TOP_LEVEL)/settings.tcl flow/scripts/platform.tcl
+$(TOP_STAMPS)/synth.sha: $(TOP_SYNTH_SOURCE) FORCE
+	@flow/stamp $@ $(TOP_SYNTH_RTL) $(TOP_BLOCK_RTL) flow/scripts/synth.tcl $(TOP_LEVEL)/settings.tcl $(addsuffix /settings.tcl,$(TOP_BASE_LEVEL)) flow/scripts/platform.tcl
 
 $(TOP_OUT)/1_synth.v: $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
-	$(TOP_ENV) RTL="$(TOP_RTL)" yosys -q -c flow/scripts/synth.tcl -l $(TOP_OUT)/logs/1_synth.log
+	$(TOP_ENV) RTL="$(TOP_SYNTH_RTL)" yosys -q -c flow/scripts/synth.tcl -l $(TOP_OUT)/logs/1_synth.log
 
 # floorplan, pins, taps, scan flops and power grid, on the partition's views
 # (the level's clock tree script counts from the clock tree stage on)
 $(TOP_STAMPS)/floorplan.sha: $(TOP_OUT)/1_synth.v $(PART_OUT)/views/final.done FORCE
-	@flow/stamp $@ $< $(TOP_BLOCK_VIEWS) flow/scripts/floorplan.tcl $(filter-out $(TOP_LEVEL)/cts.tcl,$(wildcard $(TOP_LEVEL)/*.tcl)) $(TOP_SETTINGS) $(TOP_SDC_ALL)
+	@flow/stamp $@ $< $(TOP_BLOCK_VIEWS) flow/scripts/floorplan.tcl $(filter-out %/cts.tcl,$(wildcard $(TOP_LEVEL)/*.tcl $(addsuffix /*.tcl,$(TOP_BASE_LEVEL)))) $(TOP_SETTINGS) $(TOP_SDC_ALL)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_ENV) $(OPENROAD) flow/scripts/floorplan.tcl -log $(TOP_OUT)/logs/2_floorplan.log
@@ -50,7 +57,7 @@ top-route: $(TOP_OUT)/5_route.odb
 top-final: $(TOP_OUT)/6_final.gds
 
 $(TOP_STAMPS)/cts.sha: $(TOP_OUT)/3_scan.odb FORCE
-	@flow/stamp $@ $< flow/scripts/cts.tcl $(wildcard $(TOP_LEVEL)/cts.tcl) $(TOP_CORNER_SCRIPTS)
+	@flow/stamp $@ $< flow/scripts/cts.tcl $(wildcard $(TOP_LEVEL)/cts.tcl $(addsuffix /cts.tcl,$(TOP_BASE_LEVEL))) $(TOP_CORNER_SCRIPTS)
 
 $(TOP_OUT)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(TOP_ENV) $(OPENROAD) flow/scripts/cts.tcl -log $(TOP_OUT)/logs/4_cts.log
@@ -65,7 +72,7 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sha
 # ECO on the routed top, one sign-off mode a session: functional (with the
 # level's own edits to the test clocks and hold buffers), capture, shift,
 # then routing of the changed nets
-TOP_ECO_SCRIPTS := flow/scripts/eco.tcl $(wildcard $(TOP_LEVEL)/eco/*.tcl) $(TOP_CORNER_SCRIPTS)
+TOP_ECO_SCRIPTS := flow/scripts/eco.tcl $(wildcard $(TOP_LEVEL)/eco/*.tcl $(addsuffix /eco/*.tcl,$(TOP_BASE_LEVEL))) $(TOP_CORNER_SCRIPTS)
 
 .PHONY: top-eco
 top-eco: $(TOP_OUT)/5_eco.odb

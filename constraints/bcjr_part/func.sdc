@@ -1,7 +1,13 @@
 # bcjr_part functional mode
 
+# The core clock's period in ps; a speed grade sets its own before it
+# sources this file.
+if {![info exists core_period]} {
+  set core_period 1111
+}
+
 # clk
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,7 +1,13 @@
 # bcjr_top clocks, environment and crossings, sourced by every mode after its case analysis
 
+# The core clock's period in ps; a speed grade sets its own before it
+# sources this file.
+if {![info exists core_period]} {
+  set core_period 1111
+}
+
 # clk_core
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -7,11 +7,16 @@
 # The height is rounded down to an even number of rows (0.54 um), so that
 # placement, which sheds some of the synthesis buffers, still ends near 52%,
 # and the width is rounded to 0.432 um (eight sites and nine M5 tracks).
+# A level that keeps an earlier core gives it as core_size (width, height).
 set tap_share 0.004
-set areas [instance_areas]
-set core_area [expr {([dict get $areas cells] + [dict get $areas macros]) / ($utilization - $tap_share)}]
-set core_height [expr {0.54 * floor(sqrt($core_area * $aspect_ratio) / 0.54)}]
-set core_width [expr {0.432 * round($core_height / $aspect_ratio / 0.432)}]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set areas [instance_areas]
+  set core_area [expr {([dict get $areas cells] + [dict get $areas macros]) / ($utilization - $tap_share)}]
+  set core_height [expr {0.54 * floor(sqrt($core_area * $aspect_ratio) / 0.54)}]
+  set core_width [expr {0.432 * round($core_height / $aspect_ratio / 0.432)}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -1,0 +1,4 @@
+# bcjr_part capture constraints, 1,000 MHz grade: the released partition's, with
+# the core clock at 1.000 ns (siena-bcjr specification, section 1,000 MHz grade)
+set core_period 1000
+source [file join [file dirname [info script]] .. bcjr_part capture.sdc]

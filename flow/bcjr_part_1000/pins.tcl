@@ -1,0 +1,2 @@
+# bcjr_part pins, 1,000 MHz grade: the released partition's
+source flow/bcjr_part/pins.tcl
