@@ -74,11 +74,11 @@ ci-early: part-place part-views top-synth
 	signoff run signoff/bcjr_top.toml --early $(BUILD)/bcjr_top/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top_early
 
 ci-checks: check-depth check-xprop check-crossing check-states8 check-overflow \
-  check-format-error check-commit-reset check-shift-order
+  check-format-error check-commit-reset check-shift-order check-sram-shift
 
 # Own simulation checks, each with its planted fault
 .PHONY: check-depth check-xprop check-crossing check-states8 check-overflow \
-  check-format-error check-commit-reset check-shift-order
+  check-format-error check-commit-reset check-shift-order check-sram-shift
 check-depth:
 	tests/icarus_check.sh depth tests/depth/depth_tb.v depth_tb tests/depth/extra_stage.patch DEPTH
 
@@ -102,6 +102,9 @@ check-commit-reset:
 
 check-shift-order:
 	tests/shift_order/check_order.sh
+
+check-sram-shift:
+	tests/sram_shift/check_sram_shift.sh
 
 # 1,000 MHz grade: any target above on the grade's levels, in the grade's
 # own build folder, for example make g1000-part-final (siena-bcjr

@@ -8,7 +8,7 @@ OWN_CHECKS := check-bumps check-flat-timing check-pin-pieces \
   check-scan-part check-scan-top check-chains-part check-chains-top \
   check-floorplan-part check-floorplan-top \
   check-depth check-xprop check-crossing check-states8 check-overflow \
-  check-format-error check-commit-reset check-shift-order
+  check-format-error check-commit-reset check-shift-order check-sram-shift
 SIGNOFF_CHECKS := signoff-part signoff-top $(OWN_CHECKS)
 
 # Every check runs, whatever the ones before it gave, and the summary fails
@@ -18,7 +18,7 @@ SIGNOFF_CHECKS := signoff-part signoff-top $(OWN_CHECKS)
 PART_CHECKS := signoff-part check-pin-pieces check-ir-part check-layout-part \
   check-scan-part check-chains-part check-floorplan-part \
   check-depth check-xprop check-crossing check-states8 check-overflow \
-  check-format-error check-commit-reset check-shift-order
+  check-format-error check-commit-reset check-shift-order check-sram-shift
 TOP_CHECKS := $(filter-out $(PART_CHECKS),$(SIGNOFF_CHECKS))
 
 .PHONY: signoff signoff-verdicts
