@@ -50,6 +50,12 @@ set macro_halo_y 1.08
 set min_row_width 14.0
 set tap_distance 25
 
+# power grid
+# M7 straps are 0.544 um wide, the widest in the layer's width table, one
+# for each net in every pitch.
+set m7_strap_pitch 10.24
+set m7_strap_spacing 4.576
+
 # pins
 set south_pin_layer M5
 set west_pin_layers {M4 M6}
