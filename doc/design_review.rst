@@ -1,12 +1,14 @@
 siena-bcjr design review
 ========================
 
-The plan was reviewed twice before design work, each time by reviewers who
-had only the requirements and the plan and worked concrete cases through
-it. The table keeps every fault that they could show, with the fix now in
-the siena-bcjr specification and the test or run that covers it. Runs
-named ``tb:NAME`` are testbench runs (``+test=NAME``), and the others are
-the project's own scripts and sign-off checks.
+The plan was reviewed three times. The first two reviews came before
+design work, each by reviewers who had only the requirements and the plan
+and worked concrete cases through it. The third read the plan of the
+1,000 MHz grade against its limits and budgets. The table keeps every
+fault that they could show, with the fix now in the siena-bcjr
+specification and the test or run that covers it. Runs named ``tb:NAME``
+are testbench runs (``+test=NAME``), and the others are the project's own
+scripts and sign-off checks.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +152,59 @@ the project's own scripts and sign-off checks.
      - The crossing's data registers have no reset and are rewritten only
        once the core has acknowledged the request or its withdrawal.
      - ``tb:fabric_reset``
+   * - G1
+     - The top's own vectorless functional drop check read 1.864% (VDD)
+       at 529.5 mW in release 1.1. Scaled by 1/0.9 for the grade's
+       switching power it reads about 2.06%, over the top's 2.0%, at the
+       north-west corner, 68 um from a VDD bump.
+     - serious
+     - The bumps stay. The check read 2.070% at the grade's power on the
+       released grid, and M7 straps are at their widest already, so the
+       grade puts each net's M7 strap every 5.12 um instead of every
+       10.24 um, where almost no signal runs on M7.
+     - own IR check at the top on the grade's database, functional and
+       shift (``make g1000-check-ir-top``)
+   * - G2
+     - The grade's SRAM power was the 900 MHz figure. 1.2 and 0.8 mW are
+       access power at 1.111 ns, and at 1.000 ns they are 1.334 and
+       0.889 mW, 2.9 mW short over the block.
+     - minor
+     - The grade's partition limits carry the scaled figures.
+     - sign-off's power and IR checks of the grade's partition
+       (``signoff/bcjr_part_1000.toml``)
+   * - G3
+     - A top of 522.288 x 214.380 um (111,968 um2) meets the area goal of
+       112,000 um2 with an abstract that is not the released one.
+     - serious
+     - Goals on die width and height with a 10 nm band at both levels.
+       The grade's top abstract is compared with the released one.
+     - sign-off's goals check (``die_width_um``, ``die_height_um``);
+       the grade's views check against the released top abstract
+   * - G4
+     - The partition placed at 52.3% of a fixed core in release 1.1, and
+       each 1% of added cell area adds about half a point, so sizing for
+       the faster clock can take the placed partition off 52%.
+     - serious
+     - Vt swaps first, since R, L and SL cells share footprints, and
+       sizing only where a swap cannot close a path. Trial synthesis with
+       scan flops at 1.000 ns comes before placement.
+     - own floorplan and layout checks on the grade's placed partition
+       (utilization 51.5 to 52.5%)
+   * - G5
+     - Capture's worst release path (+32.3 ps) is the reset bypass under
+       the 1.0 ns bound, which does not move with the period. Capture's
+       shortfall is ``llr_ready`` into the port strip's registers, as in
+       func.
+     - minor
+     - The timing budget names the path, and the bound stays at 1.0 ns
+       with the crossings' reasons.
+     - sign-off's slack check in capture at SS; flat timing in capture
+   * - G6
+     - The locked testbench expects the register map to repeat every 64
+       bytes, so ``tb:ahb`` fails on ECO 1's decode, which release 1.2's
+       function includes.
+     - serious
+     - The grade's bench is ECO 1's patched testbench, as release 1.2's
+       is, and ECO 1's testbench change stays as released.
+     - sign-off's bench, gatesim and mutants on the grade with ECO 1's
+       patched testbench; the lock check

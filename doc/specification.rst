@@ -790,3 +790,284 @@ Changes since the freeze:
        reloaded the held set two fabric edges later, while a capture put
        off by a waiting first beat could still take it, so the core got a
        mixed set (``make check-commit-reset``)
+
+1,000 MHz grade
+---------------
+
+The 1,000 MHz grade is the block of release 1.2 (the frozen RTL with ECO
+1's register decode) implemented with the core clock at 1.000 ns. Each
+partition still completes one trellis step per cycle, so the grade does
+6.0 G steps/s. That covers four passes over a 667 Mbaud carrier with the
+same 12.5% of margin as the 900 MHz block. The grade is a drop-in for the
+chip: the top keeps its outline, its pins and their order, its bumps and
+its port budgets, so its abstract is the released one.
+
+The grade is built by ``make g1000-TARGET`` in its own folder
+(``build/g1000``) and signed off with the configurations
+``bcjr_part_1000`` and ``bcjr_top_1000``. The modules keep their names,
+and the released builds stay as they are.
+
+.. list-table:: What the grade keeps and changes
+   :header-rows: 1
+
+   * - item
+     - release 1.2, 900 MHz
+     - 1,000 MHz grade
+   * - ``clk_core`` and the partition's ``clk`` in func and capture
+     - 1.111 ns
+     - 1.000 ns, uncertainty 30 ps setup and 8 ps hold as before
+   * - ``clk_fabric``, ``scan_clk``, shift clocks
+     - 2.0, 2.5 and 5.0 ns
+     - unchanged
+   * - top port budgets
+     - sample input 450 ps, LLR output 500 ps, AHB-Lite input 1,100 ps
+       and output 1,000 ps, scan ports 2,000 ps in shift
+     - unchanged, as absolute delays
+   * - partition port budgets
+     - input 355 ps, output 285 ps, scan ports 355 ps (2,500 ps in shift)
+     - unchanged, as absolute delays
+   * - ``set_max_delay`` bound
+     - 1.0 ns
+     - unchanged
+   * - outline
+     - 165.456 x 84.780 um (partition), 522.288 x 213.840 um (top)
+     - the same rectangles, held as goals on width and height
+   * - pins, pin order, bumps
+     - as released
+     - unchanged
+   * - partition utilization
+     - 52% on the core of 161.136 x 80.460 um
+     - the same, within half a point
+   * - corners, OCV, SLVT cap, hold buffers, scan rules
+     - SS and FF, 5%, 28% of cells at each level, under 8% of cell area
+     - unchanged
+   * - SRAM power
+     - 1.2 mW (128 x 64), 0.8 mW (64 x 64)
+     - 1.334 and 0.889 mW
+   * - drop limits, functional and shift
+     - 0.4% partition, 2.0% top
+     - unchanged, at the grade's power
+   * - throughput
+     - at least 5,940 LLRs per 1,000 core cycles
+     - at least 5,940 per 1,000 cycles and 5,940 steps per us
+
+The SRAM figures of the requirements are access power at 1.111 ns. Access
+power scales with the clock, so the grade counts them by 1.111 / 1.000.
+The throughput goal per cycle is the released one, and at 1.000 ns it
+also gives 5,940 steps per microsecond.
+
+The ``set_max_delay`` bound stays at 1.0 ns because the crossings that it
+bounds do not scale with the core clock. The configuration set is sampled
+at least two core cycles after its request, 2.0 ns at the grade's clock,
+and the error toggles are 3.0 ns apart against the 2.0 ns fabric clock.
+The reset pins' bypass in capture and the idle scan ports share the bound
+and are not clocked paths either.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The budget comes from release 1.1's routed partition and top, whose
+timing release 1.2 keeps. Each level was timed at SS as the final stage
+loads it, with its extracted parasitics and the kit's SS views (the top
+with the partition's SS timing view), once with the released constraints
+and once with the grade's, in func and in capture. Paths between core
+registers lose the full 111 ps. So do the port paths, because a port
+budget is a fixed delay after the clock edge while the capturing edge
+moves with the period. Paths under the 1.0 ns bound and paths on the
+fabric clock do not move.
+
+.. list-table:: Worst setup slack at SS on release 1.1's databases
+   :header-rows: 1
+
+   * - level
+     - path class
+     - 1.111 ns
+     - 1.000 ns
+     - failing endpoints
+     - means
+   * - partition
+     - forward branch metric
+     - +45.3 ps
+     - -65.7 ps
+     - 64
+     - Vt swaps
+   * - partition
+     - backward branch metric
+     - +81.4 ps
+     - -29.6 ps
+     - 22
+     - Vt swaps
+   * - partition
+     - warm-up branch metric
+     - +55.4 ps
+     - -55.6 ps
+     - 46
+     - Vt swaps
+   * - partition
+     - forward, backward and warm-up ACS loops
+     - +224.1, +234.8 and +280.8 ps
+     - +113.1, +123.8 and +169.8 ps
+     - 0
+     - none
+   * - partition
+     - LLR unit
+     - +133.6 ps
+     - +22.6 ps
+     - 0
+     - none
+   * - partition
+     - SRAM paths (metric store into the LLR unit)
+     - +191.9 ps
+     - +80.9 ps
+     - 0
+     - none
+   * - partition
+     - input and output ports
+     - +522.1 and +491.4 ps
+     - +411.1 and +380.4 ps
+     - 0
+     - none
+   * - top
+     - ``llr_ready`` into the enables of the output register and its
+       two queue entries
+     - +29.5 ps
+     - -81.5 ps
+     - 196
+     - Vt swaps, then the port strip's enables restructured
+   * - top
+     - other core inputs (``smp_valid`` into the port strip)
+     - +123.2 ps
+     - +12.2 ps
+     - 0
+     - none
+   * - top
+     - core outputs in func (reset synchronizer to ``llr_valid`` and
+       ``smp_ready``)
+     - +80.1 ps
+     - -30.9 ps
+     - 2
+     - Vt swaps
+   * - top
+     - core outputs in capture (``llr_data``)
+     - +232.1 ps
+     - +121.1 ps
+     - 0
+     - none
+   * - top
+     - spine, distributor and collector
+     - +228.7 ps
+     - +117.7 ps
+     - 0
+     - none
+   * - top
+     - partition to top and top to partition, through the timing view
+     - +293.4 and +306.0 ps
+     - +182.4 and +195.0 ps
+     - 0
+     - none
+   * - top
+     - reset bypass in capture, under the 1.0 ns bound
+     - +32.3 ps
+     - +32.3 ps
+     - 0
+     - none
+   * - top
+     - AHB-Lite ports on ``clk_fabric``
+     - +271.2 ps
+     - +271.2 ps
+     - 0
+     - none
+
+The partition reads the same in func and capture. The top's capture
+differs from func only at its outputs, where the test mode bypass takes
+the reset synchronizer out of the paths to ``llr_valid`` and
+``smp_ready``. The worst figures at 1.111 ns are those of release 1.1's
+sign-off runs, +45.3 ps for the partition and +29.5 ps for the top in both
+modes. Release 1.1's flat timing reads +45.3 ps inside the partitions,
++49.1 ps from inputs and +60.4 ps to outputs in func, and +32.3 ps on the
+reset bypass in capture. It counts the port budgets from the mean clock
+arrival over every flop of the block, partitions included, so its port
+figures lie about 20 ps from the top's own. Less 111 ps they become
+-65.7, -61.9 and -50.6 ps, and the bypass stays at +32.3 ps.
+
+The means are taken in this order: Vt swaps within the SLVT cap, sizing
+only where a swap cannot close a path, the ACS arrays placed tighter, and
+the port strip's high-fanout enables restructured. ASAP7's R, L and SL
+cells share footprints, so a swap costs no area. The ACS loops keep more
+than 110 ps at 1.000 ns, so their placement is left as released. A trial
+on the release databases gave every cell on a failing path its SLVT
+footprint and timed the level again. The partition then closed at
++21.2 ps. At the top the two output paths closed at +41.4 ps, but
+``llr_ready`` still missed by 39.7 ps at 99 endpoints. It reaches some
+200 registers through three buffer stages, and the buffers and gate ahead
+of that fanout are SLVT already, so sizing and the restructured enables
+must close the rest.
+
+.. list-table:: SLVT count at each level
+   :header-rows: 1
+
+   * - level
+     - cells
+     - SLVT in release 1.1
+     - cells on failing paths, not yet SLVT
+     - SLVT expected, at most
+     - cap (28%)
+   * - partition
+     - 43,254
+     - 20 (0.05%)
+     - 692
+     - 712 (1.6%)
+     - 12,111
+   * - top
+     - 17,503
+     - 129 (0.74%)
+     - 566
+     - 695 (4.0%)
+     - 4,900
+
+The expected counts are upper bounds, since a swap on a shared cell helps
+several paths and not every cell of a path needs one. Cells that the
+restructured enables add at the top come on top of them.
+
+Utilization
+~~~~~~~~~~~
+
+The partition keeps the released core of 161.136 x 80.460 um
+(12,965 um2). Utilization is the flow's placed-stage figure: cells, taps
+and macros over the core area, with fillers left out. Release 1.1 read
+52.3% at placement and 55.5% after routing, where the clock tree, hold
+buffers and repair add cells. The grade's trial synthesis at 1.000 ns gave
+a netlist identical to the release's, which reads 52.6% at the floorplan.
+Vt swaps leave the figure where it is. Sizing moves it by about half a
+point for each 1% of added cell area. The placed partition must read 51.5
+to 52.5%.
+
+What is watched
+~~~~~~~~~~~~~~~
+
+Besides setup, these figures are watched on the grade:
+
+- hold in shift and at FF, because faster cells shorten hold paths as well
+  (release 1.1 read +3.9 ps in the partition and +6.9 ps at the top at FF,
+  with hold buffers at 4.79% and 4.77% of cell area)
+- the SLVT count at each level
+- the partition's utilization
+- the port register skew, whose limit of 5% of the period falls from
+  55.6 to 50.0 ps (release 1.1 read 37.0 ps at SS)
+- the top's own drop check
+
+Power rises by about 1/0.9 with the clock, with some SLVT leakage on top.
+Scaled so, sign-off's drop reads about 0.62% at the top and 0.26% in the
+partition, well within their shares. Release 1.1's own vectorless
+functional check at the top read 1.864% (VDD) at 900 MHz. Scaled by 1/0.9
+for its switching power that is about 2.06%, over the top's 2.0%, at the
+worst node in the north-west corner, 68 um from a VDD bump. The bumps
+stay. Measured on release 1.1's routed top at the grade's clock and
+power, the check reads 2.070% (run ``g1000-ir-01``), so the grade's top
+grid is strengthened. M7 straps are already 0.544 um wide, the largest
+width in M7's width table, so the grade gives each net an M7 strap every
+5.12 um instead of every 10.24 um, which doubles the V6 arrays onto the
+partitions. The released top routes almost no signal on M7 (16 segments
+in all, two of them over a partition, along the west edge of
+``u_part1``), so the extra straps cost next to no routing. On the placed
+grade top the check reads 1.900%.
