@@ -12,6 +12,10 @@ grade-designs: $(GRADE_DESIGNS)
 $(GRADE_DESIGNS) &: $(ECO1_OUT)/src.done flow/grade/design.py
 	$(PYTHON) flow/grade/design.py $(ECO1_OUT)/src $(GRADE) $(GRADE_PERIOD_NS) $(BUILD)/designs
 
+ifneq ($(GRADE),)
+verdict-signoff-part verdict-signoff-top: $(GRADE_DESIGNS)
+endif
+
 # The committed configurations are generated from the released ones, and
 # CI holds them to their generator.
 grade-configs:

@@ -42,9 +42,9 @@ verdict-signoff-top: verdict-signoff-part
 # RECORD=--record writes both levels' figures to runs/signoff.csv.
 RECORD ?=
 
-# A grade's configurations read its design files from its build folder.
+# A grade's configurations read its build folder and its design files
+# there (flow/grade.mk).
 GRADE_SIGNOFF_VARS := $(if $(GRADE),-D g=$(BUILD) -D part_report=$(BUILD)/signoff/bcjr_part/report.json)
-verdict-signoff-part verdict-signoff-top: $(if $(GRADE),$(GRADE_DESIGNS))
 
 verdict-signoff-part:
 	flow/run_check signoff-part signoff run signoff/bcjr_part$(GRADE).toml $(GRADE_SIGNOFF_VARS) $(RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bcjr_part
