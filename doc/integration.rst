@@ -591,8 +591,9 @@ passes (+32.3 ps and +4.0 ps).
 - The SRAM views are typical only, so every timing and power figure that
   includes them is an estimate.
 - The SRAMs are clocked in shift (section Power), about 1.2 mW each. Their
-  enables are held off by ``scan_en``. No test checks that they stay low
-  in shift, so the own check takes it as given.
+  enables are held off by ``scan_en``, which the own check
+  ``check-sram-shift`` tests on the RTL in the testbench's shift run. The
+  netlists are not simulated for it.
 - The own check's functional figures rest on vectorless activity and are
   upper bounds. The top's 2.0% is judged by sign-off's solver at the
   workload.

@@ -197,6 +197,15 @@ Own checks
        testbench's pass line and the monitor's, counting at least one
        period. Icarus cannot compile the testbench, so this check builds
        it with Verilator as sign-off does
+   * - ``tests/sram_shift``
+     - the testbench's ``shift_clock`` run with a second top module that
+       holds the read and write requests of every SRAM wrapper high while
+       ``scan_en`` is high, because the core reset keeps them low in this
+       run, and checks that ``ren_in`` and ``wen_in`` of all 24 macros stay
+       low at every macro clock edge and from 1 ps after ``scan_en`` rises.
+       The shift drop figures assume it. It passes only with the
+       testbench's pass line and the monitor's, counting at least one
+       shift cycle
    * - ``tests/scan``
      - a shift simulation through every chain of the stitched netlists,
        entering shift from capture and leaving it again, with the edges of
