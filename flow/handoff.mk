@@ -11,16 +11,18 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
 # Views of one level: abstract and netlists, constraints of each mode,
 # timing models of each corner, GDS and parasitics. The top's views also
-# wait for the partition's own views, which its database was built on.
+# wait for the partition's own views, which its database was built on. A
+# speed grade (GRADE=_1000) takes its own level folders and constraints.
 define handoff_level
-$(1)_HANDOFF_ENV := LEVEL_DIR=flow/$(1) OUT_DIR=$(BUILD)/$(1) THREADS=4 HANDOFF_DIR=$(HANDOFF)/$(1) WORK_DIR=$(HANDOFF_WORK)/$(1) TMPDIR=/tmp
+$(1)_HANDOFF_ENV := LEVEL_DIR=flow/$(1)$(GRADE) OUT_DIR=$(BUILD)/$(1) THREADS=4 HANDOFF_DIR=$(HANDOFF)/$(1) WORK_DIR=$(HANDOFF_WORK)/$(1) TMPDIR=/tmp \
+  $(if $(GRADE),SDC_DIR=constraints/$(1)$(GRADE) $(if $(filter bcjr_top,$(1)),BLOCK_VIEWS=$(PART_OUT)/views))
 $(1)_HANDOFF_INPUTS := $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.gds \
   $(if $(filter bcjr_top,$(1)),$(PART_OUT)/views/bcjr_part.lef $(addprefix $(PART_OUT)/views/bcjr_part_,$(addsuffix .lib,$(HANDOFF_CORNERS))))
 
 # The views are redone when the content of the level's final files or of
 # the scripts changes, not their dates.
 $(HANDOFF_STAMPS)/$(1).sha: $(BUILD)/$(1)/6_final.odb FORCE
-	@flow/stamp $$@ $$($(1)_HANDOFF_INPUTS) $(sort $(wildcard flow/handoff/*.tcl flow/handoff/*.py constraints/$(1)/*.sdc))
+	@flow/stamp $$@ $$($(1)_HANDOFF_INPUTS) $(sort $(wildcard flow/handoff/*.tcl flow/handoff/*.py constraints/$(1)/*.sdc constraints/$(1)$(GRADE)/*.sdc))
 $(1)_HANDOFF_FINAL := $(HANDOFF_STAMPS)/$(1).sha
 
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $$($(1)_HANDOFF_FINAL)
@@ -56,16 +58,26 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # the same check on a copy of the abstract without one pin, which must fail.
 define views_check
 	@mkdir -p $(HANDOFF_WORK)/check
-	LEVEL_DIR=flow/$(1) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK)/check $(HANDOFF_OPENROAD) tests/views/check_views.tcl > $(HANDOFF_WORK)/check/$(1).log 2>&1 \
+	LEVEL_DIR=flow/$(1)$(GRADE) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK)/check $(HANDOFF_OPENROAD) tests/views/check_views.tcl > $(HANDOFF_WORK)/check/$(1).log 2>&1 \
 	  || { grep '^FAIL\|^VIEW CHECK\|Error' $(HANDOFF_WORK)/check/$(1).log; exit 1; }
 	@grep -v '^\[' $(HANDOFF_WORK)/check/$(1).log
 	@log=$(HANDOFF_WORK)/check/$(1)_fault_pin.log; \
-	LEVEL_DIR=flow/$(1) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK)/check FAULT=pin $(HANDOFF_OPENROAD) tests/views/check_views.tcl > $$log 2>&1; \
+	LEVEL_DIR=flow/$(1)$(GRADE) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK)/check FAULT=pin $(HANDOFF_OPENROAD) tests/views/check_views.tcl > $$log 2>&1; \
 	if grep -q '^VIEW CHECK $(1) FAIL' $$log; then \
 	  echo "check-views: planted fault pin found"; grep -m1 '^FAIL' $$log; \
 	else \
 	  echo "check-views: the planted fault pin was not found, see $$log"; exit 1; \
 	fi
+	$(if $(GRADE),@$(call grade_constraints_check,$(1)))
+endef
+
+# A speed grade's hand-off constraints must come from its own folder.
+define grade_constraints_check
+for mode in $(HANDOFF_MODES); do \
+	  grep -q "constraints/$(1)$(GRADE)/$$mode.sdc with its sourced files resolved" $(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+	    || { echo "check-views: $(HANDOFF)/$(1)/$(1)_$$mode.sdc was not written from constraints/$(1)$(GRADE)"; exit 1; }; \
+	done; \
+	echo "check-views: the $(1) constraints of every mode come from constraints/$(1)$(GRADE)"
 endef
 
 .PHONY: views check-views check-views-part check-views-top
@@ -79,6 +91,36 @@ check-views-part: $(bcjr_part_HANDOFF_VIEWS) tests/views/check_views.tcl
 
 check-views-top: $(bcjr_top_HANDOFF_VIEWS) $(bcjr_part_HANDOFF_VIEWS) tests/views/check_views.tcl
 	$(call views_check,bcjr_top)
+	$(if $(GRADE),$(call abstract_check,$(HANDOFF)/bcjr_top/bcjr_top.lef))
+
+# released abstract
+# A speed grade is a drop-in for the chip, so its top's abstract must give
+# release 1.2's outline, pins, pin order, pin shapes and obstructions, as a
+# committed table holds them. A copy with one pin moved must fail.
+ABSTRACT_TABLE := tests/views/bcjr_top_abstract.txt
+define abstract_check
+	@test -f $(1) || { echo "ABSTRACT CHECK bcjr_top FAIL: $(1) is missing"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/check
+	@log=$(HANDOFF_WORK)/check/bcjr_top_abstract_fault_moved_pin.log; \
+	FAULT=moved_pin WORK_DIR=$(HANDOFF_WORK)/check $(PYTHON) tests/views/abstract_table.py check $(ABSTRACT_TABLE) $(1) > $$log 2>&1; \
+	if grep -q '^ABSTRACT CHECK bcjr_top FAIL' $$log && grep -q '^FAIL pin \S* moved' $$log; then \
+	  echo "check-abstract: planted fault moved_pin found"; grep -m1 '^FAIL pin \S* moved' $$log; \
+	else \
+	  echo "check-abstract: the planted fault moved_pin was not found, see $$log"; exit 1; \
+	fi
+	$(PYTHON) tests/views/abstract_table.py check $(ABSTRACT_TABLE) $(1)
+endef
+
+.PHONY: check-abstract-top abstract-table
+check-abstract-top: ABSTRACT_LEF ?= $(HANDOFF)/bcjr_top/bcjr_top.lef
+check-abstract-top:
+	$(call abstract_check,$(ABSTRACT_LEF))
+
+# The table is written from the hand-off abstract of make eco1-views, which
+# is release 1.1's file byte for byte.
+abstract-table:
+	$(PYTHON) tests/views/abstract_table.py write $(ECO1_HANDOFF)/bcjr_top/bcjr_top.lef $(ABSTRACT_TABLE) \
+	  "release 1.2 (make eco1-views), the same file as release 1.1's hand-off abstract"
 
 # supply pin pieces
 # The partition's abstract against the uncut one that the same session
@@ -96,8 +138,8 @@ check-pin-pieces: $(PART_OUT)/views/final.done
 # IR reports
 # One report of each level from its sign-off run and the own check in func
 # and shift, with a drop map of each rail. The top's adds the partition's
-# drop.
-IR_REPORTS ?= runs/ir
+# drop. A speed grade writes its own, against its own limits.
+IR_REPORTS ?= runs/ir$(GRADE)
 IR_SIGNOFF_PART ?= $(BUILD)/signoff/bcjr_part
 IR_SIGNOFF_TOP ?= $(BUILD)/signoff/bcjr_top
 IR_OWN_PART ?= $(IR_WORK)/bcjr_part
@@ -106,9 +148,9 @@ IR_OWN_TOP ?= $(IR_WORK)/bcjr_top
 .PHONY: ir-reports
 ir-reports:
 	$(PYTHON) flow/handoff/ir_report.py --level bcjr_part --signoff $(IR_SIGNOFF_PART) --func $(IR_OWN_PART)/ir_func.rpt --shift $(IR_OWN_PART)/ir_shift.rpt \
-	  --limits signoff/bcjr_part.limits.toml --die 165.456,84.780 --out $(IR_REPORTS) > /dev/null
+	  --limits signoff/bcjr_part$(GRADE).limits.toml --die 165.456,84.780 --out $(IR_REPORTS) > /dev/null
 	$(PYTHON) flow/handoff/ir_report.py --level bcjr_top --signoff $(IR_SIGNOFF_TOP) --func $(IR_OWN_TOP)/ir_func.rpt --shift $(IR_OWN_TOP)/ir_shift.rpt \
-	  --limits signoff/bcjr_top.limits.toml --die 522.288,213.840 --partition $(IR_REPORTS)/bcjr_part.txt --out $(IR_REPORTS)
+	  --limits signoff/bcjr_top$(GRADE).limits.toml --die 522.288,213.840 --partition $(IR_REPORTS)/bcjr_part.txt --out $(IR_REPORTS)
 	$(PYTHON) flow/handoff/ir_entry.py --signoff $(IR_SIGNOFF_TOP) --def $(BUILD)/bcjr_top/6_final.def --size 165.456,84.78 \
 	  --out $(IR_REPORTS)/bcjr_top_entry.txt > /dev/null
 
@@ -126,16 +168,16 @@ $(HANDOFF)/bcjr_top.png: $(bcjr_top_HANDOFF_FINAL)
 	  -rd lefs="$(PICTURE_LEFS)" -rd blocks=bcjr_part
 
 # Clock insertion delay of the top at each corner, one corner a session,
-# for the integration notes
-INSERTION_REPORT ?= runs/insertion_delay.txt
+# for the integration notes, a speed grade's on its own constraints
+INSERTION_REPORT ?= runs/insertion_delay$(GRADE).txt
 INSERTION_CORNERS := SS TT FF
 
 .PHONY: insertion-report
 insertion-report: $(bcjr_top_HANDOFF_FINAL)
 	@mkdir -p $(HANDOFF_WORK)/insertion
 	for corner in $(INSERTION_CORNERS); do \
-	  LEVEL_DIR=flow/bcjr_top OUT_DIR=$(BUILD)/bcjr_top THREADS=4 SDC=constraints/bcjr_top/func.sdc TMPDIR=/tmp \
-	  CORNER=$$corner REPORT=$(HANDOFF_WORK)/insertion/$$corner.txt \
+	  LEVEL_DIR=flow/bcjr_top$(GRADE) OUT_DIR=$(BUILD)/bcjr_top THREADS=4 SDC=constraints/bcjr_top$(GRADE)/func.sdc TMPDIR=/tmp \
+	  $(if $(GRADE),BLOCK_VIEWS=$(PART_OUT)/views) CORNER=$$corner REPORT=$(HANDOFF_WORK)/insertion/$$corner.txt \
 	  $(HANDOFF_OPENROAD) flow/handoff/insertion.tcl > $(HANDOFF_WORK)/insertion/$$corner.log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/insertion/$$corner.log; exit 1; }; \
 	done

@@ -1,13 +1,14 @@
-# Flat timing of the routed top with its six partitions
+# Flat timing of the routed top with its six partitions. A speed grade
+# (GRADE=_1000) is timed on its own mode constraints and writes its own excerpt.
 
 FLAT_WORK := $(BUILD)/flat_work
 FLAT_FILES := $(BUILD)/bcjr_top/6_final.v $(BUILD)/bcjr_top/6_final.spef $(BUILD)/bcjr_part/6_final.v $(BUILD)/bcjr_part/6_final.spef
 FLAT_INPUTS := TOP_NETLIST=$(BUILD)/bcjr_top/6_final.v TOP_SPEF=$(BUILD)/bcjr_top/6_final.spef \
   PART_NETLIST=$(BUILD)/bcjr_part/6_final.v PART_SPEF=$(BUILD)/bcjr_part/6_final.spef THREADS=$(THREADS) \
-  SESSION_THREADS=$(FLAT_SESSION_THREADS)
+  SESSION_THREADS=$(FLAT_SESSION_THREADS) $(if $(GRADE),SDC_DIR=constraints/bcjr_top$(GRADE))
 FLAT_FAULT := $(FLAT_WORK)/fault
 FLAT_SESSION_THREADS ?= 4
-FLAT_EXCERPT ?= runs/flat_timing.txt
+FLAT_EXCERPT ?= runs/flat_timing$(GRADE).txt
 
 .PHONY: check-flat-timing
 

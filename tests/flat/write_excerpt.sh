@@ -30,6 +30,7 @@ mkdir -p "$(dirname "$excerpt")"
   echo
   echo "top: ${TOP_NETLIST:-?} ${TOP_SPEF:-?}"
   echo "partition: ${PART_NETLIST:-?} ${PART_SPEF:-?}"
+  [[ -z ${SDC_DIR:-} ]] || echo "constraints: $SDC_DIR"
   echo
   cat "$out/results.txt"
   for mode in $modes; do

@@ -1,7 +1,8 @@
 # Static IR drop of both levels, judged in shift at both and in func at the
 # top, with the partition's functional figures beside it, and each check on
 # a planted fault. A level reads its database and SPEF from IR_ODB and
-# IR_SPEF. A missing file fails.
+# IR_SPEF. A missing file fails. A speed grade (GRADE=_1000) runs on its own
+# level folders, constraints and limits.
 IR_WORK := $(BUILD)/ir_work
 IR_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 IR_PART_ODB ?= $(BUILD)/bcjr_part/6_final.odb
@@ -9,7 +10,7 @@ IR_PART_SPEF ?= $(BUILD)/bcjr_part/6_final.spef
 
 # One mode's run: level, mode, database, SPEF, report name, further settings
 define ir_run
-mkdir -p $(IR_WORK)/$(1) && rm -f $(IR_WORK)/$(1)/$(5).rpt && LEVEL_DIR=flow/$(1) OUT_DIR=$(IR_WORK)/$(1) THREADS=4 MODE=$(2) ODB=$(3) SPEF=$(4) REPORT=$(IR_WORK)/$(1)/$(5).rpt $(6) $(IR_OPENROAD) tests/ir/ir_drop.tcl > $(IR_WORK)/$(1)/$(5).log 2>&1
+mkdir -p $(IR_WORK)/$(1) && rm -f $(IR_WORK)/$(1)/$(5).rpt && LEVEL_DIR=flow/$(1)$(GRADE) OUT_DIR=$(IR_WORK)/$(1) THREADS=4 MODE=$(2) ODB=$(3) SPEF=$(4) REPORT=$(IR_WORK)/$(1)/$(5).rpt $(6) $(IR_OPENROAD) tests/ir/ir_drop.tcl > $(IR_WORK)/$(1)/$(5).log 2>&1
 endef
 
 # A level's database and SPEF must be there.
@@ -58,7 +59,7 @@ check-ir-top:
 	    $(MAKE) --no-print-directory ir-part-$$mode; \
 	  fi; \
 	done
-	$(call ir_check,bcjr_top,$(IR_ODB),$(IR_SPEF),BLOCK_REPORTS=$(IR_WORK))
+	$(call ir_check,bcjr_top,$(IR_ODB),$(IR_SPEF),BLOCK_REPORTS=$(IR_WORK) $(if $(GRADE),BLOCK_VIEWS=$(PART_OUT)/views))
 
 # The partition's power for the top. Its verdict belongs to check-ir-part.
 .PHONY: ir-part-func ir-part-shift

@@ -1,7 +1,11 @@
 # Static IR drop of a routed level in one mode at TT, vectorless or from a sign-off power table
 
 source flow/scripts/session.tcl
-source [file dirname [info script]]/$design.tcl
+
+# A speed grade's level folder, such as flow/bcjr_part_1000, names its own
+# run settings, constraints and limits, and its reports keep the design's name.
+set level [file tail $::env(LEVEL_DIR)]
+source [file dirname [info script]]/$level.tcl
 
 set mode $::env(MODE)
 set report $::env(REPORT)
@@ -99,7 +103,7 @@ if {$spef eq "none"} {
   set ::clock_tree_built 1
   read_spef $spef
 }
-read_constraints constraints/$design/$mode.sdc
+read_constraints constraints/$level/$mode.sdc
 
 # wire and via resistance
 # The kit's LEF has no resistance, so the solver takes the platform's layer

@@ -49,6 +49,21 @@ switch $fault {
     }
     puts "added $count hold buffers of [format %.1f [expr {$count * $buffer_area}]] um2"
   }
+  utilization {
+    # Unconnected buffers of two points of the core area are added, which
+    # takes any utilization within the half-point band out of it.
+    set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+    set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight] / $dbu / $dbu}]
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+    set count [expr {int(ceil(0.02 * $core_area / $buffer_area))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set inst [odb::dbInst_create $block $buffer planted_$i]
+      $inst setLocation [$core xMin] [$core yMin]
+      $inst setPlacementStatus PLACED
+    }
+    puts "added $count buffers of [format %.1f [expr {$count * $buffer_area}]] um2"
+  }
   default {
     error "unknown fault $fault"
   }
