@@ -101,12 +101,32 @@ $(TOP_STAMPS)/eco_route.sha: $(TOP_OUT)/5_eco_shift.odb FORCE
 $(TOP_OUT)/5_eco.odb: $(TOP_STAMPS)/eco_route.sha
 	$(TOP_ENV) ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco $(OPENROAD) flow/scripts/eco_route.tcl -log $(TOP_OUT)/logs/5_eco_route.log
 
+# Vt swap on the routed top, a speed grade's last setup repair: cells on
+# paths under the margin take their SLVT twin, func then capture, with no
+# change to placement or wires (flow/scripts/vt_swap.tcl)
+TOP_SWAP_MARGIN := 10
+TOP_SWAP_SCRIPTS := flow/scripts/vt_swap.tcl $(TOP_CORNER_SCRIPTS)
+
+$(TOP_STAMPS)/swap_func.sha: $(TOP_OUT)/5_eco.odb FORCE
+	@flow/stamp $@ $< $(TOP_SWAP_SCRIPTS)
+
+$(TOP_OUT)/5_swap_func.odb: $(TOP_STAMPS)/swap_func.sha
+	$(TOP_ENV) SWAP_MODE=func SWAP_MARGIN=$(TOP_SWAP_MARGIN) SWAP_INPUT=5_eco SWAP_OUTPUT=5_swap_func $(OPENROAD) flow/scripts/vt_swap.tcl -log $(TOP_OUT)/logs/5_swap_func.log
+
+$(TOP_STAMPS)/swap_capture.sha: $(TOP_OUT)/5_swap_func.odb FORCE
+	@flow/stamp $@ $< $(TOP_SWAP_SCRIPTS)
+
+$(TOP_OUT)/5_swap.odb: $(TOP_STAMPS)/swap_capture.sha
+	$(TOP_ENV) SWAP_MODE=capture SWAP_MARGIN=$(TOP_SWAP_MARGIN) SWAP_INPUT=5_swap_func SWAP_OUTPUT=5_swap $(OPENROAD) flow/scripts/vt_swap.tcl -log $(TOP_OUT)/logs/5_swap_capture.log
+
 # database, DEF, netlist, GDS with the partitions' GDS merged, parasitics
-$(TOP_STAMPS)/final.sha: $(TOP_OUT)/5_eco.odb $(PART_OUT)/views/final.done FORCE
+TOP_FINAL_INPUT := $(if $(GRADE),5_swap,5_eco)
+
+$(TOP_STAMPS)/final.sha: $(TOP_OUT)/$(TOP_FINAL_INPUT).odb $(PART_OUT)/views/final.done FORCE
 	@flow/stamp $@ $< $(PART_OUT)/views/bcjr_part.gds flow/scripts/final.tcl flow/scripts/image.tcl $(TOP_CORNER_SCRIPTS)
 
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.spef &: $(TOP_STAMPS)/final.sha
-	$(TOP_ENV) FINAL_INPUT=5_eco $(OPENROAD) flow/scripts/final.tcl -log $(TOP_OUT)/logs/6_final.log
+	$(TOP_ENV) FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) flow/scripts/final.tcl -log $(TOP_OUT)/logs/6_final.log
 
 # The sign-off configuration reads the bump table that the floorplan stage
 # writes, as a committed copy.
