@@ -578,6 +578,32 @@ For an integrator:
 The figures of these notes stay those of release 1.1 unless
 ``runs/release-1.2.rst`` gives another.
 
+1,000 MHz grade
+---------------
+
+The 1,000 MHz grade is release 1.2's block with ``clk_core`` at
+1.000 ns, built by ``make g1000-TARGET`` (siena-bcjr specification,
+section 1,000 MHz grade). It is meant as a drop-in for the 900 MHz
+block:
+
+- The outline, the pins, their order and places, and the bumps are the
+  released ones. ``make g1000-check-views-top`` compares the grade's top
+  abstract with a table of release 1.2's (``tests/views``).
+- The port budgets are unchanged as absolute delays, so the turbo
+  controller's interface timing is the same, except that ``clk_core``'s
+  period is 1.000 ns. ``clk_fabric``, ``scan_clk`` and the shift clocks
+  are unchanged.
+- Power rises with the clock. The grade's partition draws 49.7 mW at the
+  workload against 44.9 mW (run ``g1000-part-01``). The SRAM access
+  power is counted at 1.334 and 0.889 mW.
+- The top's grid has twice the released M7 straps (every 5.12 um for each
+  net), since the own functional drop check on the released grid read
+  2.070% at the grade's power (run ``g1000-ir-01``). The supply pins are
+  unchanged.
+- The grade's hand-off views (timing models of each corner, netlists,
+  constraints) come from ``make g1000-views``. They were not written for
+  this note, so the grade's timing models are not yet delivered.
+
 Known limitations
 -----------------
 

@@ -1,0 +1,67 @@
+Run g1000-top-02: the grade's top with llr_ready's hold at its loads and a Vt swap
+==================================================================================
+
+The ECO of run ``g1000-top-01`` again, in the same clone, from the func
+session on (commit 2c4c823, eight threads a tool): the capture session
+now buffers ``llr_ready``'s loads that need hold at their own registers
+(22 buffers in three rounds) and the mode's repair leaves ``llr_ready``
+alone. The ECO's route took 80 min on a loaded machine and ended with no
+router violation.
+
+First sign-off
+--------------
+
+The final stage read -1.3 ps at SS on the flow's constraints, and
+sign-off (``signoff/bcjr_top_1000.toml``, run stopped after its timing
+checks) read::
+
+    FAIL  slack        52 of 54 items passed
+          fail setup/func/SS: -0.00792 ns (at least 0), llr_ready to llr_data[18]$_DFFE_PP_/D;
+               13 of 6655 endpoints miss, by 0.03748 ns in all
+          fail setup/capture/SS: -0.00792 ns (at least 0), the same path
+
+Every other check that had finished passed (lock, design, bench,
+coverage, equiv, rtl, structure, crossings, placement, grid, macros,
+parasitics, electrical, corners). The ECO's capture session had kept
+``llr_ready`` at +71.5 ps; the route after it moved the strip's paths by
+the rest, as it did for the released top (up to 25 ps, the ECO's setup
+margin), and the 13 misses are the ones whose loads took a hold buffer.
+
+Vt swap
+-------
+
+The last misses are closed on the routed database by a scripted stage
+(``flow/scripts/vt_swap.tcl``, targets ``5_swap_func`` and ``5_swap``
+ahead of the final stage, grade only). It extracts the routed top, and
+every cell on a setup path under 10 ps at SS takes its SLVT twin, which
+has the same footprint and pins, so no cell moves and no wire changes.
+Hold buffers keep their Vt.
+
+::
+
+    func:    round 0: 25 endpoints under 10 ps, worst -1.28 ps; 38 cells to SLVT
+             round 1: 0 endpoints under 10 ps
+    capture: 0 endpoints under 10 ps, no cell swapped
+    final (flow constraints, extracted)
+      SS  setup    12.7  TNS       0.0  hold    22.7  THS       0.0
+      FF  setup   154.6  TNS       0.0  hold     0.9  THS       0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (1.111 ns)
+     - g1000-top-02
+   * - cells, SLVT
+     - 17,503, 129 (0.74%)
+     - 17,626, 288 (1.6%)
+   * - hold buffers
+     - 4.78% of cell area
+     - 4.78% of cell area
+   * - utilization
+     - 79.7% placed
+     - 80.2% final
+
+The stage's timing report appends to ``vt_swap_MODE_timing.rpt``, so in
+this clone the func report holds a trial of the same script ahead of the
+stage's run as well; both read the same figures.
