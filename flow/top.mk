@@ -105,19 +105,21 @@ $(TOP_OUT)/5_eco.odb: $(TOP_STAMPS)/eco_route.sha
 # paths under the margin take their SLVT twin, func then capture, with no
 # change to placement or wires (flow/scripts/vt_swap.tcl)
 TOP_SWAP_MARGIN := 10
-TOP_SWAP_SCRIPTS := flow/scripts/vt_swap.tcl $(TOP_CORNER_SCRIPTS)
+TOP_SWAP_SCRIPTS := flow/scripts/vt_swap.tcl flow/scripts/vt_swap_apply.tcl $(TOP_CORNER_SCRIPTS)
 
 $(TOP_STAMPS)/swap_func.sha: $(TOP_OUT)/5_eco.odb FORCE
 	@flow/stamp $@ $< $(TOP_SWAP_SCRIPTS)
 
 $(TOP_OUT)/5_swap_func.odb: $(TOP_STAMPS)/swap_func.sha
 	$(TOP_ENV) SWAP_MODE=func SWAP_MARGIN=$(TOP_SWAP_MARGIN) SWAP_INPUT=5_eco SWAP_OUTPUT=5_swap_func $(OPENROAD) flow/scripts/vt_swap.tcl -log $(TOP_OUT)/logs/5_swap_func.log
+	$(TOP_ENV) SWAP_INPUT=5_eco SWAP_OUTPUT=5_swap_func $(OPENROAD) flow/scripts/vt_swap_apply.tcl -log $(TOP_OUT)/logs/5_swap_func_apply.log
 
 $(TOP_STAMPS)/swap_capture.sha: $(TOP_OUT)/5_swap_func.odb FORCE
 	@flow/stamp $@ $< $(TOP_SWAP_SCRIPTS)
 
 $(TOP_OUT)/5_swap.odb: $(TOP_STAMPS)/swap_capture.sha
 	$(TOP_ENV) SWAP_MODE=capture SWAP_MARGIN=$(TOP_SWAP_MARGIN) SWAP_INPUT=5_swap_func SWAP_OUTPUT=5_swap $(OPENROAD) flow/scripts/vt_swap.tcl -log $(TOP_OUT)/logs/5_swap_capture.log
+	$(TOP_ENV) SWAP_INPUT=5_swap_func SWAP_OUTPUT=5_swap $(OPENROAD) flow/scripts/vt_swap_apply.tcl -log $(TOP_OUT)/logs/5_swap_capture_apply.log
 
 # database, DEF, netlist, GDS with the partitions' GDS merged, parasitics
 TOP_FINAL_INPUT := $(if $(GRADE),5_swap,5_eco)

@@ -55,7 +55,16 @@ puts $handle "swapped [llength $swapped] cells"
 foreach item $swapped {
   puts $handle "  [lindex $item 0] [lindex $item 1]"
 }
+file delete $reports/vt_swap_${mode}_timing.rpt
 report_corner_timing $reports/vt_swap_${mode}_timing.rpt "$mode mode after the swap" $corners
 close $handle
 puts [exec cat $reports/vt_swap_${mode}_timing.rpt]
-write_db $out_dir/$::env(SWAP_OUTPUT).odb
+
+# Extraction drops the router's patches, so this session's database is not
+# written. vt_swap_apply.tcl makes the same swaps on the routed database.
+set handle [open $out_dir/$::env(SWAP_OUTPUT).swaps w]
+foreach item $swapped {
+  set inst [[ord::get_db_block] findInst [lindex $item 0]]
+  puts $handle [list [lindex $item 0] [[$inst getMaster] getName]]
+}
+close $handle
