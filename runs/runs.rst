@@ -261,3 +261,48 @@ them has run. Areas are die areas.
      - 0 (sign-off, six partitions)
      - 111,686
      - ``release-1.2.rst``
+   * - g1000-place-01
+     - 1,000 MHz grade: trial synthesis (netlists equal to the release's) and placement, partition at 52.4% and top trial
+     - +5.1 (partition), +2.2 (top)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,027 and 111,686
+     - ``g1000-place-01.rst``
+   * - g1000-ir-01
+     - own top drop check at the grade's power: 2.070% on the released grid, 1.900% with twice the M7 straps (placed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 111,686
+     - ``g1000-ir-01.rst``
+   * - g1000-part-01
+     - grade partition from a fresh clone: SIGNOFF PASS (27 checks, ``--release`` 29)
+     - +12.4 (sign-off, SS)
+     - 0
+     - +9.7 (FF, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 14,027
+     - ``g1000-part-01.rst``
+   * - g1000-top-01
+     - first grade top: the capture session's hold repair buffered ``llr_ready``'s trunk
+     - -161.0 (final, flow constraints)
+     - -22,929.8
+     - +1.1 (FF, flow)
+     - 0
+     - not run
+     - 111,686
+     - ``g1000-top-01.rst``
+   * - g1000-top-02
+     - grade top with ``llr_ready``'s hold at its loads and a Vt swap (38 cells): sign-off slack passes, routing and LVS fail on the swap's dropped patches
+     - met (sign-off, every mode and corner)
+     - 0
+     - met (sign-off)
+     - 0
+     - about 18,000 routing markers
+     - 111,686
+     - ``g1000-top-02.rst``

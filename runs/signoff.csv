@@ -12,6 +12,19 @@ bcjr_part,setup_slack_ns,0.045273
 bcjr_part,synth_cells,40128
 bcjr_part,timed_endpoints,33934
 bcjr_part,wire_length_um,213703
+bcjr_part_1000,bench_steps_per_kcycle,5997
+bcjr_part_1000,cell_area_um2,6065.45
+bcjr_part_1000,core_area_um2,12965
+bcjr_part_1000,die_area_um2,14027.4
+bcjr_part_1000,excepted_endpoints,0
+bcjr_part_1000,exceptions,6
+bcjr_part_1000,hold_slack_ns,0.00968
+bcjr_part_1000,period_ns,1
+bcjr_part_1000,power_mw,49.7192
+bcjr_part_1000,setup_slack_ns,0.012381
+bcjr_part_1000,synth_cells,40128
+bcjr_part_1000,timed_endpoints,33934
+bcjr_part_1000,wire_length_um,213380
 bcjr_top,bench_steps_per_kcycle,5997
 bcjr_top,cell_area_um2,2791.08
 bcjr_top,core_area_um2,108525
