@@ -65,3 +65,44 @@ Hold buffers keep their Vt.
 The stage's timing report appends to ``vt_swap_MODE_timing.rpt``, so in
 this clone the func report holds a trial of the same script ahead of the
 stage's run as well; both read the same figures.
+
+Sign-off on the swapped top
+---------------------------
+
+``signoff run signoff/bcjr_top_1000.toml --record`` (six jobs, at commit
+575e370, the partition's ``--release`` report as its levels input) on the
+final database after the swap. At the time of this record it read:
+
+::
+
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       27 of 27 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  lvs          6 of 7 items passed
+          fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 286.134 96.543 um
+    FAIL  routing      5 of 14 items passed
+          fail rules/Min_Area/M2: 15516 ...
+          fail rules/Corner_Spacing/M3: 1113 ...
+          note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Lock, size, structure, design, equiv, grid, placement, crossings, rtl,
+parasitics, corners, macros, bench, power, coverage, exceptions,
+constrained and sdc passed as well; DRC, mutants, levels, goals and
+record had not reported. The swap stage wrote its database from the
+session that had extracted the routed top, so every router patch was
+lost, which the routing check's note names. Commit 37a5bb7 splits the
+stage: the timing session writes the list of swaps, and a second session
+makes them on the routed database without extracting it (38 cells on this
+top, the same list). That stage, the final stage and sign-off have not
+been run again, and whether the LVS item has the same cause is not
+known yet.
+
+The own checks on this database (commit 575e370): ``check-ir-top`` PASS
+(functional VDD 1.899% and VSS 1.637% at 587.6 mW, shift 0.598% and
+0.715% at 125.6 mW), ``check-layout-top`` PASS (SLVT 1.63% of cells, hold
+buffers 4.78% of cell area), and ``check-floorplan-top``,
+``check-chains-top`` and ``check-bumps`` PASS on the same top's earlier
+stages. Flat timing and the top's shift simulation were still running
+and are not counted.
