@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Compares the final files of two builds of the frozen design.
 
-Usage: compare_builds.py RELEASE_BUILD THIS_BUILD [--fault]
+Usage: compare_builds.py RELEASE_BUILD THIS_BUILD [--fault] [--eco1]
 
 Each level's synthesized netlist, final database, DEF, netlist, parasitics
 and GDS, and the partition's views, must be equal byte for byte, except for
 the dates that the writers stamp: the SPEF's *DATE line and the GDS's
 library and structure dates (BGNLIB and BGNSTR). With --fault, one byte of
 the first compared file's copy is changed, and the comparison must find it.
+With --eco1, ECO 1's stage (release 1.2) is compared instead of the levels.
 A missing file fails.
 """
 import struct
@@ -19,6 +20,9 @@ FILES = {
                   "views/bcjr_part.lef", "views/bcjr_part_whole.lef", "views/bcjr_part.gds",
                   "views/bcjr_part_SS.lib", "views/bcjr_part_FF.lib", "views/bcjr_part_TT.lib"],
     "bcjr_top": ["1_synth.v", "6_final.odb", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds"],
+}
+ECO1_FILES = {
+    "eco1": ["1_synth.v", "6_final.odb", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds"],
 }
 
 
@@ -54,13 +58,14 @@ def normal(name, data):
 def main():
     args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
     fault = "--fault" in sys.argv
+    files = ECO1_FILES if "--eco1" in sys.argv else FILES
     if len(args) != 2:
         print(__doc__)
         return 2
     release, this = Path(args[0]), Path(args[1])
     failures = 0
     compared = 0
-    for level, names in FILES.items():
+    for level, names in files.items():
         for name in names:
             a, b = release / level / name, this / level / name
             for path in (a, b):
@@ -86,7 +91,7 @@ def main():
                 print(f"FAIL {level}/{name}: differs from the release's")
                 failures += 1
     if failures:
-        print(f"BUILD COMPARE FAIL: {failures} of {sum(len(n) for n in FILES.values())} files")
+        print(f"BUILD COMPARE FAIL: {failures} of {sum(len(n) for n in files.values())} files")
         return 1
     print(f"BUILD COMPARE PASS: {compared} files equal to the release's")
     return 0
