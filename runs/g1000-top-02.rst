@@ -106,3 +106,22 @@ buffers 4.78% of cell area), and ``check-floorplan-top``,
 ``check-chains-top`` and ``check-bumps`` PASS on the same top's earlier
 stages. Flat timing and the top's shift simulation were still running
 and are not counted.
+
+Split swap stage
+----------------
+
+The split stage (commit 37a5bb7) was run in the same clone through the
+final stage (the func session listed and applied the same 38 cells,
+capture none), and a partial sign-off run checked what had failed:
+
+::
+
+    signoff run signoff/bcjr_top_1000.toml --only routing,lvs,slack
+    PASS  slack        54 of 54 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF PARTIAL bcjr_top_1000 (not signed off): 3 passed
+
+Setup is +12.9 ps at SS and hold +0.9 ps at FF in every mode. The whole
+sign-off run, with DRC, mutants and the record, and the own checks that
+read the final files, have not been run on this database.
