@@ -33,9 +33,11 @@ $(TOP_OUT)/1_synth.v: $(TOP_STAMPS)/synth.sha
 	$(TOP_ENV) RTL="$(TOP_SYNTH_RTL)" yosys -q -c flow/scripts/synth.tcl -l $(TOP_OUT)/logs/1_synth.log
 
 # floorplan, pins, taps, scan flops and power grid, on the partition's views
-# (the level's clock tree script counts from the clock tree stage on)
+# (the level's clock tree script counts from the clock tree stage on); a
+# speed grade places its pins from release 1.2's abstract table
+TOP_PIN_TABLE := $(if $(GRADE),tests/views/bcjr_top_abstract.txt)
 $(TOP_STAMPS)/floorplan.sha: $(TOP_OUT)/1_synth.v $(PART_OUT)/views/final.done FORCE
-	@flow/stamp $@ $< $(TOP_BLOCK_VIEWS) flow/scripts/floorplan.tcl $(filter-out %/cts.tcl,$(wildcard $(TOP_LEVEL)/*.tcl $(addsuffix /*.tcl,$(TOP_BASE_LEVEL)))) $(TOP_SETTINGS) $(TOP_SDC_ALL)
+	@flow/stamp $@ $< $(TOP_BLOCK_VIEWS) flow/scripts/floorplan.tcl $(filter-out %/cts.tcl,$(wildcard $(TOP_LEVEL)/*.tcl $(addsuffix /*.tcl,$(TOP_BASE_LEVEL)))) $(TOP_SETTINGS) $(TOP_SDC_ALL) $(TOP_PIN_TABLE)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_ENV) $(OPENROAD) flow/scripts/floorplan.tcl -log $(TOP_OUT)/logs/2_floorplan.log
@@ -132,11 +134,14 @@ $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_
 
 # The sign-off configuration reads the bump table that the floorplan stage
 # writes, as a committed copy.
+# A speed grade keeps the released bumps, so its table is compared with
+# the committed one and never copied over it.
 .PHONY: top-bumps check-bumps
 top-bumps: $(TOP_OUT)/2_floorplan.odb
+	$(if $(GRADE),@echo "top-bumps: a speed grade keeps the released bumps (make g1000-check-bumps compares them)"; exit 1)
 	cp $(TOP_OUT)/bumps.toml signoff/bcjr_top.bumps.toml
 
 check-bumps: $(TOP_OUT)/2_floorplan.odb
 	@cmp -s $(TOP_OUT)/bumps.toml signoff/bcjr_top.bumps.toml \
-	  || { echo "check-bumps: signoff/bcjr_top.bumps.toml differs from the floorplan's $(TOP_OUT)/bumps.toml, run make top-bumps"; exit 1; }
+	  || { echo "check-bumps: signoff/bcjr_top.bumps.toml differs from the floorplan's $(TOP_OUT)/bumps.toml, $(if $(GRADE),so the grade's bumps are not the released ones,run make top-bumps)"; exit 1; }
 	@echo "check-bumps: the committed bump table is the floorplan's"

@@ -4,7 +4,12 @@ source [file dirname [info script]]/../scripts/session.tcl
 source [file dirname [info script]]/../scripts/corners.tcl
 
 set mode $::env(MODE)
-set source_file constraints/$design/$mode.sdc
+# A speed grade gives its own constraints folder in SDC_DIR.
+set sdc_folder constraints/$design
+if {[info exists ::env(SDC_DIR)]} {
+  set sdc_folder $::env(SDC_DIR)
+}
+set source_file $sdc_folder/$mode.sdc
 set target $::env(HANDOFF_DIR)/${design}_$mode.sdc
 set helper /opt/signoff/sdc.tcl
 
@@ -74,8 +79,8 @@ proc resolve {file} {
         set helper_written 1
       }
     } elseif {[regexp {^\[file join \$sdc_dir (\S+)\]$} $argument -> name]
-              || [regexp {^\[file join \[file dirname \[info script\]\] (\S+)\]$} $argument -> name]} {
-      lappend lines {*}[resolve [file join [file dirname $file] $name]]
+              || [regexp {^\[file join \[file dirname \[info script\]\] ([^\]]+)\]$} $argument -> name]} {
+      lappend lines {*}[resolve [file join [file dirname $file] {*}$name]]
     } else {
       error "$file: cannot resolve '$line'"
     }
