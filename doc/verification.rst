@@ -258,6 +258,34 @@ The ECO stage's keep step compares each wire that it copies back with the
 start's, and ``make check-eco1-keep-fault`` moves one point of a copy to
 see that comparison fail.
 
+The 1,000 MHz grade's sign-off (``make g1000-signoff``) runs sign-off on
+``signoff/bcjr_part_1000.toml`` and ``signoff/bcjr_top_1000.toml`` and
+every own check of ``make signoff`` on the grade's databases in
+``build/g1000``, with the grade's level folders and constraints, each with
+the planted fault that it has there. Three checks are the grade's own:
+
+- ``check-utilization-part`` (part of ``check-layout-part`` in the grade)
+  reads the placed utilization from ``3_place.odb`` the way the flow's
+  floorplan report gives it, cells, taps and macros over the core area
+  with fillers left out, and fails outside 52% within half a point; its
+  planted fault adds unconnected buffers of two points of the core area
+  to a copy of the database.
+- ``check-views-part`` and ``check-views-top`` write both levels' hand-off
+  views from the grade's constraints and check them as ``make views``
+  does, and also that each mode's hand-off constraints came from the
+  grade's folder.
+- ``check-views-top`` then compares the top's abstract with
+  ``tests/views/bcjr_top_abstract.txt``, a table of release 1.2's top
+  abstract (outline, pins in order, pin shapes, obstructions) that
+  ``make abstract-table`` writes from release 1.2's views. A copy of the
+  abstract with one pin moved must fail. The grade places its signal pins
+  from the same table, so the check shows that the placement took.
+
+``check-grade-configs`` in ``make ci`` regenerates the grade's sign-off
+configurations from the released ones and compares them with the
+committed files, and ``ci-grade`` runs their ``lock``, ``design`` and
+``bench`` checks.
+
 
 Mutants
 -------

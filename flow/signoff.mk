@@ -2,13 +2,18 @@
 
 CHECKS := $(BUILD)/checks
 export CHECKS
+# A speed grade is a drop-in for the chip, so its sign-off also writes both
+# levels' hand-off views and checks them, the top's abstract against
+# release 1.2's.
+GRADE_VIEW_CHECKS := $(if $(GRADE),check-views-part check-views-top)
 OWN_CHECKS := check-bumps check-flat-timing check-pin-pieces \
   check-ir-part check-ir-top \
   check-layout-part check-layout-top \
   check-scan-part check-scan-top check-chains-part check-chains-top \
   check-floorplan-part check-floorplan-top \
   check-depth check-xprop check-crossing check-states8 check-overflow \
-  check-format-error check-commit-reset check-shift-order check-sram-shift
+  check-format-error check-commit-reset check-shift-order check-sram-shift \
+  $(GRADE_VIEW_CHECKS)
 SIGNOFF_CHECKS := signoff-part signoff-top $(OWN_CHECKS)
 
 # Every check runs, whatever the ones before it gave, and the summary fails
@@ -18,7 +23,8 @@ SIGNOFF_CHECKS := signoff-part signoff-top $(OWN_CHECKS)
 PART_CHECKS := signoff-part check-pin-pieces check-ir-part check-layout-part \
   check-scan-part check-chains-part check-floorplan-part \
   check-depth check-xprop check-crossing check-states8 check-overflow \
-  check-format-error check-commit-reset check-shift-order check-sram-shift
+  check-format-error check-commit-reset check-shift-order check-sram-shift \
+  $(filter check-views-part,$(GRADE_VIEW_CHECKS))
 TOP_CHECKS := $(filter-out $(PART_CHECKS),$(SIGNOFF_CHECKS))
 
 .PHONY: signoff signoff-verdicts
