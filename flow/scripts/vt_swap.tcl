@@ -1,13 +1,17 @@
 # Vt swap ECO on a routed level: cells on setup paths under the margin take
 # their SLVT twin, which has the same footprint and pins, so no wire moves.
-# One mode a session, timed at SS. Hold buffers keep their Vt, and hold at
-# FF is reported after the swap.
+# One mode a session, timed at SS alone: with FF loaded as well, the core
+# clock's latency through its mux mixed the corners, and the session read
+# -20.0 ps where sign-off read -3.5 ps on the same database. Hold buffers
+# keep their Vt. Where every logic cell of a path under 0 ps is SLVT
+# already, its capturing register takes its SLVT twin, whose setup time
+# is shorter. Hold at FF is judged by the final stage and sign-off.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/corners.tcl
 
 read_db $out_dir/$::env(SWAP_INPUT).odb
-set corners {SS FF}
+set corners {SS}
 read_corner_views $corners
 set ::clock_tree_built 1
 set mode $::env(SWAP_MODE)
@@ -51,6 +55,25 @@ for {set round 0} {$round < 6} {incr round} {
   puts $handle "round $round: $count cells to SLVT"
   if {!$count} break
 }
+
+# capturing registers of the paths still under 0 ps
+set paths [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+set count 0
+foreach path_end $paths {
+  set inst [[[$path_end vertex] pin] instance]
+  if {$inst eq "NULL"} continue
+  set cell [get_name [$inst cell]]
+  if {![regexp {^((SDF|DFF)\S*)_ASAP7_75t_(L|R)$} $cell -> base]} continue
+  set master [$db findMaster ${base}_ASAP7_75t_SL]
+  if {$master eq "NULL"} continue
+  set odb_inst [sta::sta_to_db_inst $inst]
+  $odb_inst swapMaster $master
+  lappend swapped [list [$odb_inst getName] $cell]
+  incr count
+}
+puts $handle "registers: [llength $paths] endpoints under 0 ps, $count registers to SLVT"
+set paths [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+puts $handle "after: [llength $paths] endpoints under 0 ps, worst [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : "none"}]"
 puts $handle "swapped [llength $swapped] cells"
 foreach item $swapped {
   puts $handle "  [lindex $item 0] [lindex $item 1]"
