@@ -1,11 +1,13 @@
 # Vt swap ECO on a routed level: cells on setup paths under the margin take
 # their SLVT twin, which has the same footprint and pins, so no wire moves.
-# One mode a session, timed at SS alone: with FF loaded as well, the core
-# clock's latency through its mux mixed the corners, and the session read
-# -20.0 ps where sign-off read -3.5 ps on the same database. Hold buffers
-# keep their Vt. Where every logic cell of a path under 0 ps is SLVT
-# already, its capturing register takes its SLVT twin, whose setup time
-# is shorter. Hold at FF is judged by the final stage and sign-off.
+# One mode a session, timed at SS alone, as sign-off times one corner a
+# session. Hold buffers keep their Vt. Where every logic cell of a path
+# under 0 ps is SLVT already, its capturing register takes its SLVT twin,
+# whose setup time is shorter. Hold at FF is judged by the final stage and
+# sign-off. The session's figures are not sign-off's: on the grade's top
+# it read -20.0 ps after the logic swaps where sign-off read -3.5 ps on
+# the same database, with or without FF loaded, so sign-off judges the
+# result.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/corners.tcl
