@@ -123,8 +123,16 @@ $(TOP_OUT)/5_swap.odb: $(TOP_STAMPS)/swap_capture.sha
 	$(TOP_ENV) SWAP_MODE=capture SWAP_MARGIN=$(TOP_SWAP_MARGIN) SWAP_INPUT=5_swap_func SWAP_OUTPUT=5_swap $(OPENROAD) flow/scripts/vt_swap.tcl -log $(TOP_OUT)/logs/5_swap_capture.log
 	$(TOP_ENV) SWAP_INPUT=5_swap_func SWAP_OUTPUT=5_swap $(OPENROAD) flow/scripts/vt_swap_apply.tcl -log $(TOP_OUT)/logs/5_swap_capture_apply.log
 
+# A speed grade's pin shapes, set to release 1.2's rectangles on the
+# routed top (flow/scripts/pin_shapes.tcl)
+$(TOP_STAMPS)/pins.sha: $(TOP_OUT)/5_swap.odb FORCE
+	@flow/stamp $@ $< flow/scripts/pin_shapes.tcl $(TOP_PIN_TABLE)
+
+$(TOP_OUT)/5_pins.odb: $(TOP_STAMPS)/pins.sha
+	$(TOP_ENV) PINS_INPUT=5_swap PINS_OUTPUT=5_pins PIN_TABLE=$(TOP_PIN_TABLE) $(OPENROAD) flow/scripts/pin_shapes.tcl -log $(TOP_OUT)/logs/5_pins.log
+
 # database, DEF, netlist, GDS with the partitions' GDS merged, parasitics
-TOP_FINAL_INPUT := $(if $(GRADE),5_swap,5_eco)
+TOP_FINAL_INPUT := $(if $(GRADE),5_pins,5_eco)
 
 $(TOP_STAMPS)/final.sha: $(TOP_OUT)/$(TOP_FINAL_INPUT).odb $(PART_OUT)/views/final.done FORCE
 	@flow/stamp $@ $< $(PART_OUT)/views/bcjr_part.gds flow/scripts/final.tcl flow/scripts/image.tcl $(TOP_CORNER_SCRIPTS)
