@@ -306,3 +306,12 @@ them has run. Areas are die areas.
      - about 18,000 routing markers
      - 111,686
      - ``g1000-top-02.rst``
+   * - g1000-top-03
+     - grade top on release 1.2's pins, built again from its floorplan: SIGNOFF PASS (29 checks), abstract equal to release 1.2's; flat timing fails by 2.1 ps on ``llr_ready``
+     - +3.6 (sign-off, SS); -2.1 (flat)
+     - 0 (sign-off); -8.5 (flat)
+     - +7.1 (FF, sign-off)
+     - 0
+     - 0 (sign-off, six partitions)
+     - 111,686
+     - ``g1000-top-03.rst``
