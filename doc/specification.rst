@@ -1029,6 +1029,10 @@ The expected counts are upper bounds, since a swap on a shared cell helps
 several paths and not every cell of a path needs one. Cells that the
 restructured enables add at the top come on top of them.
 
+Measured: the partition has 34 SLVT cells (0.08%, run ``g1000-part-01``),
+and the top 617 (3.51%, run ``g1000-top-03``), of which 359 came from the
+Vt swap stage on the routed top, 58 of them the output queue's registers.
+
 Utilization
 ~~~~~~~~~~~
 
