@@ -95,7 +95,10 @@ electrical 19 of 19, routing, DRC and LVS over the six partitions,
 gatesim 24 of 24, mutants with the six survivors that the verification
 plan lists, IR 0.528% (VDD) and 0.512% (VSS) at 308.85 mW on the
 workload, and the goals on width and height. The run wrote the top's 15
-rows of ``runs/signoff.csv`` (``bcjr_top_1000``).
+rows of ``runs/signoff.csv`` (``bcjr_top_1000``). Then, at the same commit,
+``signoff run signoff/bcjr_top_1000.toml --release`` gave SIGNOFF PASS
+with 30 checks, the record compared (17 items), and the partition's
+``--release`` run SIGNOFF PASS with 29.
 
 .. list-table::
    :header-rows: 1
