@@ -22,6 +22,7 @@ proc llr_split_drivers {} {
       set inst [$pin instance]
       if {$inst eq "NULL"} continue
       set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL"} continue
       if {![string match BUF* [[$db_inst getMaster] getName]]} continue
       set net [[$db_inst findITerm Y] getNet]
       if {$net eq "NULL"} continue
