@@ -40,20 +40,20 @@ bcjr_top,synth_cells,11944
 bcjr_top,timed_endpoints,20733
 bcjr_top,wire_length_um,323447
 bcjr_top_1000,bench_steps_per_kcycle,5997
-bcjr_top_1000,cell_area_um2,2794.46
+bcjr_top_1000,cell_area_um2,2794.29
 bcjr_top_1000,core_area_um2,108525
 bcjr_top_1000,die_area_um2,111686
 bcjr_top_1000,excepted_endpoints,2964
 bcjr_top_1000,exceptions,26
-bcjr_top_1000,hold_slack_ns,0.007121
+bcjr_top_1000,hold_slack_ns,0.005096
 bcjr_top_1000,max_delays_ns,1
 bcjr_top_1000,period_ns,1
-bcjr_top_1000,power_mw,308.851
-bcjr_top_1000,setup_slack_ns,0.003603
+bcjr_top_1000,power_mw,308.842
+bcjr_top_1000,setup_slack_ns,0.021167
 bcjr_top_1000,steps_per_us,5997
 bcjr_top_1000,synth_cells,11961
 bcjr_top_1000,timed_endpoints,20733
-bcjr_top_1000,wire_length_um,325117
+bcjr_top_1000,wire_length_um,325122
 eco1,bench_steps_per_kcycle,5997
 eco1,cell_area_um2,2792.14
 eco1,core_area_um2,108525
