@@ -315,3 +315,12 @@ them has run. Areas are die areas.
      - 0 (sign-off, six partitions)
      - 111,686
      - ``g1000-top-03.rst``
+   * - g1000-top-04
+     - grade top again from its routed database with ``llr_ready``'s wide enables split by location in the ECO: SIGNOFF PASS (29 checks), flat timing passes in every mode and corner (+12.4 setup, +6.0 hold), abstract equal to release 1.2's
+     - +21.2 (sign-off, SS); +12.4 (flat)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0 (sign-off, six partitions)
+     - 111,686
+     - ``g1000-top-04.rst``
