@@ -595,31 +595,32 @@ block:
   are unchanged.
 - Power rises with the clock. The grade's partition draws 49.7 mW at the
   workload against 44.9 mW (run ``g1000-part-01``), and the whole block
-  308.85 mW against 278.57 mW (run ``g1000-top-03``, sign-off on the
+  308.84 mW against 278.57 mW (run ``g1000-top-04``, sign-off on the
   workload, TT). The SRAM access power is counted at 1.334 and
-  0.889 mW. Sign-off's drop at the top is 0.528% (VDD) and 0.512% (VSS).
+  0.889 mW. Sign-off's drop at the top is 0.528% (VDD) and 0.511% (VSS).
 - The top's grid has twice the released M7 straps (every 5.12 um for each
   net), since the own functional drop check on the released grid read
   2.070% at the grade's power (run ``g1000-ir-01``); on run
-  ``g1000-top-03`` it reads 1.899%. The supply pins are unchanged.
+  ``g1000-top-04`` it reads 1.899%. The supply pins are unchanged.
 - The grade's hand-off views come from ``make g1000-views`` in
   ``build/g1000/handoff``: abstract, netlists, one timing model a corner
   (each written in a session of its own, from constraints without
   ``set_driving_cell``), the constraints of each mode at 1.000 ns, GDS
   and parasitics. ``make g1000-check-views-top`` and
-  ``g1000-check-views-part`` passed on run ``g1000-top-03``, with the
+  ``g1000-check-views-part`` passed on run ``g1000-top-04``, with the
   top's abstract equal to release 1.2's.
 - Clock insertion at the top (``runs/insertion_delay_1000.txt``, run
-  ``g1000-top-03``): ``clk_core`` reaches its 2,586 register pins between
-  568.2 and 722.1 ps at SS and 354.8 and 443.3 ps at FF, against 586.5
+  ``g1000-top-04``): ``clk_core`` reaches its 2,586 register pins between
+  571.1 and 717.6 ps at SS and 354.1 and 444.9 ps at FF, against 586.5
   to 704.5 ps at SS in release 1.1.
 - What an integrator changes: the core clock's period to 1.000 ns and the
   block's timing models to the grade's. Placement, pins, bumps, supply
   connections, the fabric and shift clocks and the port budgets in ps
   stay as they are.
-- Not yet: flat timing of the grade's top misses setup by 2.1 ps on
-  ``llr_ready``'s paths into the output registers (README, What is open),
-  so the grade is not released.
+- The grade is released as release 2.0, beside release 1.2, with flat
+  timing of the whole block met in every mode and corner (setup
+  +12.4 ps, hold +6.0 ps; ``runs/flat_timing_1000.txt``). Its hold margin
+  at FF is thin: +5.1 ps in the top's sign-off.
 
 Known limitations
 -----------------

@@ -1001,7 +1001,11 @@ footprint and timed the level again. The partition then closed at
 ``llr_ready`` still missed by 39.7 ps at 99 endpoints. It reaches some
 200 registers through three buffer stages, and the buffers and gate ahead
 of that fanout are SLVT already, so sizing and the restructured enables
-must close the rest.
+must close the rest. On the routed top, the ECO's functional session
+splits each buffer with 32 loads or more on those paths into two, each at
+the centre of half of its loads, and a Vt swap stage follows the ECO
+route; no sizing was needed. ``llr_ready``'s paths then read +21.2 ps in
+sign-off and +15.9 ps in flat timing (run ``g1000-top-04``).
 
 .. list-table:: SLVT count at each level
    :header-rows: 1
@@ -1030,8 +1034,10 @@ several paths and not every cell of a path needs one. Cells that the
 restructured enables add at the top come on top of them.
 
 Measured: the partition has 34 SLVT cells (0.08%, run ``g1000-part-01``),
-and the top 617 (3.51%, run ``g1000-top-03``), of which 359 came from the
-Vt swap stage on the routed top, 58 of them the output queue's registers.
+and the top 499 (2.84%, run ``g1000-top-04``), of which 239 came from the
+Vt swap stage on the routed top, after the ECO's split of ``llr_ready``'s
+wide enables; before that split the stage took 359 (run ``g1000-top-03``,
+617 in all, 58 of them the output queue's registers).
 
 Utilization
 ~~~~~~~~~~~
