@@ -98,6 +98,10 @@ survivors that the verification plan lists, IR 0.528% (VDD) and 0.511%
 The run wrote the top's rows of ``runs/signoff.csv`` (``bcjr_top_1000``;
 setup, hold, power, cell area and wire length moved). The partition's
 ``--release`` run gave ``SIGNOFF PASS bcjr_part_1000: 29 passed`` (23 min).
+At 66a6796, which commits those rows, the top's ``signoff run
+signoff/bcjr_top_1000.toml --release`` gave ``SIGNOFF PASS
+bcjr_top_1000: 30 passed`` with the record compared, 17 of 17 items
+(39 min).
 
 .. list-table::
    :header-rows: 1
