@@ -54,14 +54,19 @@ $(ECO1_OUT)/1_synth.v: $(ECO1_OUT)/src.done
 	  $(call ECO1_TIMED,synth) yosys -q -c flow/scripts/synth.tcl -l $(abspath $(ECO1_OUT))/logs/1_synth.log
 
 # The sign-off configuration reads the patched RTL through a copy of the
-# patched design file with paths from the project's root.
-$(ECO1_OUT)/bcjr_top.json: $(ECO1_OUT)/src.done
+# patched design file with paths from the project's root. A patched copy's
+# folder and the file to write.
+define design_json
 	$(PYTHON) -c 'import json, sys; prefix = sys.argv[2]; design = json.load(open(sys.argv[1])); \
 	  design["files"] = [prefix + name for name in design["files"]]; \
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  design["spec"], design["model"] = prefix + design["spec"], prefix + design["model"]; \
 	  design["flow"] = {"config": prefix + design["flow"]["config"], "sdc": [prefix + name for name in design["flow"]["sdc"]]}; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO1_OUT)/src/designs/bcjr_top.json $(ECO1_OUT)/src/ $@
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(1)/src/designs/bcjr_top.json $(1)/src/ $(2)
+endef
+
+$(ECO1_OUT)/bcjr_top.json: $(ECO1_OUT)/src.done
+	$(call design_json,$(ECO1_OUT),$@)
 
 # cone tables of the released and the patched netlist
 $(ECO1_STAMPS)/cones.sha: $(ECO1_OUT)/1_synth.v FORCE
