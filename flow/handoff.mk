@@ -98,17 +98,19 @@ check-views-top: $(bcjr_top_HANDOFF_VIEWS) $(bcjr_part_HANDOFF_VIEWS) tests/view
 # release 1.2's outline, pins, pin order, pin shapes and obstructions, as a
 # committed table holds them. A copy with one pin moved must fail.
 ABSTRACT_TABLE := tests/views/bcjr_top_abstract.txt
+# A LEF, and optionally a level and its table (the partition's holds release
+# 1.1's abstract, for the spare base)
 define abstract_check
-	@test -f $(1) || { echo "ABSTRACT CHECK bcjr_top FAIL: $(1) is missing"; exit 1; }
+	@test -f $(1) || { echo "ABSTRACT CHECK $(or $(2),bcjr_top) FAIL: $(1) is missing"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/check
-	@log=$(HANDOFF_WORK)/check/bcjr_top_abstract_fault_moved_pin.log; \
-	FAULT=moved_pin WORK_DIR=$(HANDOFF_WORK)/check $(PYTHON) tests/views/abstract_table.py check $(ABSTRACT_TABLE) $(1) > $$log 2>&1; \
-	if grep -q '^ABSTRACT CHECK bcjr_top FAIL' $$log && grep -q '^FAIL pin \S* moved' $$log; then \
+	@log=$(HANDOFF_WORK)/check/$(or $(2),bcjr_top)_abstract_fault_moved_pin.log; \
+	FAULT=moved_pin WORK_DIR=$(HANDOFF_WORK)/check $(PYTHON) tests/views/abstract_table.py check $(or $(3),$(ABSTRACT_TABLE)) $(1) > $$log 2>&1; \
+	if grep -q '^ABSTRACT CHECK $(or $(2),bcjr_top) FAIL' $$log && grep -q '^FAIL pin \S* moved' $$log; then \
 	  echo "check-abstract: planted fault moved_pin found"; grep -m1 '^FAIL pin \S* moved' $$log; \
 	else \
 	  echo "check-abstract: the planted fault moved_pin was not found, see $$log"; exit 1; \
 	fi
-	$(PYTHON) tests/views/abstract_table.py check $(ABSTRACT_TABLE) $(1)
+	$(PYTHON) tests/views/abstract_table.py check $(or $(3),$(ABSTRACT_TABLE)) $(1)
 endef
 
 .PHONY: check-abstract-top abstract-table
@@ -121,6 +123,14 @@ check-abstract-top:
 abstract-table:
 	$(PYTHON) tests/views/abstract_table.py write $(ECO1_HANDOFF)/bcjr_top/bcjr_top.lef $(ABSTRACT_TABLE) \
 	  "release 1.2 (make eco1-views), the same file as release 1.1's hand-off abstract"
+
+# The partition's table is written from release 1.1's views, which release
+# 1.2's top was built on, for example make abstract-table-part PART_VIEWS_LEF=$$R11/bcjr_part/views/bcjr_part.lef
+PART_VIEWS_LEF ?= $(PART_OUT)/views/bcjr_part.lef
+.PHONY: abstract-table-part
+abstract-table-part:
+	$(PYTHON) tests/views/abstract_table.py write $(PART_VIEWS_LEF) tests/views/bcjr_part_abstract.txt \
+	  "release 1.1 (make part-final), the partition views that release 1.2's top was built on"
 
 # supply pin pieces
 # The partition's abstract against the uncut one that the same session

@@ -40,13 +40,16 @@ check-scan-top:
 
 # Chains traced on a database: level, database, work folder, planted
 # faults each with the failure that it must give, and further settings. A
-# speed grade's chains are read with its own level settings.
+# speed grade's chains are read with its own level settings. A level with
+# spare cells names spare_clocked:spare among its faults, which fails where
+# the database holds no tied spare flop.
 define chain_check
 	@mkdir -p $(3)
 	ODB=$(2) LEVEL_DIR=flow/$(1)$(GRADE) REPORT=$(3)/chains.rpt CHAINS_OUT=$(3)/chains.txt $(5) $(CHECK_OPENROAD) tests/scan/check_chains.tcl
 	@for planted in $(4); do \
 	  fault=$${planted%%:*}; log=$(3)/fault_$$fault.log; \
 	  ODB=$(2) LEVEL_DIR=flow/$(1)$(GRADE) REPORT=$(3)/fault_$$fault.rpt FAULT=$$fault $(5) $(CHECK_OPENROAD) tests/scan/check_chains.tcl > $$log 2>&1; \
+	  if grep -q '^CHAIN CHECK ERROR' $$log; then echo "check-chains: the planted fault $$fault could not be planted: $$(grep -m1 '^CHAIN CHECK ERROR' $$log)"; exit 1; fi; \
 	  grep -q '^CHAIN CHECK FAIL' $$log || { echo "check-chains: the planted fault $$fault was not found, see $$log"; exit 1; }; \
 	  for failure in $$(echo $${planted#*:} | tr + ' '); do \
 	    grep -q "^FAIL $$failure:" $$log || { echo "check-chains: the planted fault $$fault gave no $$failure failure, see $$log"; exit 1; }; \

@@ -292,13 +292,20 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_b
 
 # paths by part of the design
 # Inside a partition means launched and captured there. Crossing paths pass
-# at least one partition pin.
+# at least one partition pin. Each class keeps its worst path's slack and
+# its start and end pins.
+# OpenSTA crashes in a -through search without -slack_max, so every search
+# below gives a bound far above any slack (ps, the SDC's unit).
+set slack_bound 1e6
+
 proc worst_path {path_delay args} {
-  set path_end [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack {*}$args] 0]
+  global slack_bound
+  set path_end [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack -slack_max $slack_bound {*}$args] 0]
   if {$path_end eq ""} {
-    return "-"
+    return [list - - -]
   }
-  return [ps [$path_end slack]]
+  set path [$path_end path]
+  return [list [ps [$path_end slack]] [get_full_name [[$path start_path] pin]] [get_full_name [$path_end pin]]]
 }
 
 if {$view_run} {
@@ -315,10 +322,13 @@ if {!$view_run} {
   }
 }
 puts $summary [format "\n%-24s %9s %9s" "worst slack of paths" setup hold]
+set class_paths {}
 foreach {part options} $parts {
-  set setup [worst_path max {*}$options]
-  set hold [worst_path min {*}$options]
+  lassign [worst_path max {*}$options] setup setup_start setup_end
+  lassign [worst_path min {*}$options] hold hold_start hold_end
   puts $summary [format "%-24s %9s %9s" $part $setup $hold]
+  lappend class_paths [format "  %-24s setup %9s  %s -> %s" $part $setup $setup_start $setup_end]
+  lappend class_paths [format "  %-24s hold  %9s  %s -> %s" $part $hold $hold_start $hold_end]
   foreach {check slack} [list setup $setup hold $hold] {
     if {$slack eq "-"} {
       fail "$check $part: no timed path"
@@ -327,6 +337,8 @@ foreach {part options} $parts {
     }
   }
 }
+puts $summary "\nworst path of each class"
+puts $summary [join $class_paths \n]
 
 # crossing paths
 # The worst three paths through different partition pins are listed with
@@ -387,7 +399,7 @@ foreach {check path_delay} {setup max hold min} {
     # paths from the partition's clock pin.
     dict for {pin flat_slack} $flat_slacks {
       set through [expr {[get_property [get_pins $pin] direction] eq "input" ? "-to" : "-through"}]
-      set path_end [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack $through [get_pins $pin]] 0]
+      set path_end [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack -slack_max $slack_bound $through [get_pins $pin]] 0]
       if {$path_end eq ""} {
         puts $summary [format "  %-32s %8s %8s" $pin $flat_slack none]
         continue
@@ -401,7 +413,7 @@ foreach {check path_delay} {setup max hold min} {
   # A later search frees the path ends, so everything is taken from them first.
   set paths {}
   set path_ends [find_timing_paths -path_delay $path_delay -through $partition_pins \
-    -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+    -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -slack_max $slack_bound]
   set seen {}
   foreach path_end $path_ends {
     if {[llength $paths] == 3} break

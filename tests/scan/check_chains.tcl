@@ -40,6 +40,39 @@ proc is_repeater {inst} {
   return [expr {[string match BUF* [master_of $inst]] || [string match INV* [master_of $inst]] || [string match HB* [master_of $inst]]}]
 }
 
+# Spare cells are known by their instance names alone.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+# The tie cell that drives a net, or "" for any other driver
+proc tie_cell {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [master_of [$iterm getInst]]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc driver_text {net} {
+  if {$net eq "NULL"} {
+    return "no net"
+  }
+  foreach bterm [$net getBTerms] {
+    return "net [$net getName] from port [$bterm getName]"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "net [$net getName] from [[$iterm getInst] getName] ([master_of [$iterm getInst]])"
+    }
+  }
+  return "net [$net getName] with no driver"
+}
+
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -284,6 +317,23 @@ if {[info exists ::env(FAULT)]} {
     plain_flop {
       odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] planted_flop
     }
+    spare_clocked {
+      # A tied spare flop takes the clock of the first chain's head.
+      set spare NULL
+      foreach inst [$block getInsts] {
+        if {[is_spare $inst] && [is_scan_flop $inst] && [tie_cell [[$inst findITerm CLK] getNet]] ne ""} {
+          set spare $inst
+          break
+        }
+      }
+      if {$spare eq "NULL"} {
+        puts "CHAIN CHECK ERROR: the fault spare_clocked needs a tied spare flop, and $::env(ODB) has none"
+        exit 2
+      }
+      set head [lindex [chain_flops [lindex $chains 0]] 0]
+      reconnect [$spare findITerm CLK] [[$head findITerm CLK] getNet]
+      puts "[$spare getName] clocked from [[[$head findITerm CLK] getNet] getName]"
+    }
     partition_clock {
       # Partition 1 takes partition 0's clock, so group A holds three.
       reconnect [[$block findInst u_part1] findITerm clk] [[[$block findInst u_part0] findITerm clk] getNet]
@@ -422,12 +472,40 @@ foreach port [scan_ports] {
   dict set rows $port [list [join $groups +] $flops [$head getName] [$tail getName]]
 }
 
+# spare flops off the chains
+# A spare flop on a chain is an ordinary member. One on no chain must have
+# every input on a tie cell, because an ECO that wires a spare into logic
+# also puts it on a chain.
+set spares_off {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_spare $inst] || [$master isBlock] || !([$master isSequential] || [is_scan_flop $inst])} continue
+  if {[dict exists $on_chain $inst]} continue
+  set loose {}
+  set ties {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {[tie_cell $net] eq ""} {
+      lappend loose "[[$iterm getMTerm] getName] on [driver_text $net]"
+    } elseif {[$net getName] ni $ties} {
+      lappend ties [$net getName]
+    }
+  }
+  if {[llength $loose]} {
+    fail spare "spare flop [$inst getName] is on no chain but not tied: [join $loose {; }]"
+    continue
+  }
+  lappend spares_off [$inst getName] "tied spare ([join $ties {, }])"
+}
+set spares_off [lsort -dictionary -stride 2 -index 0 $spares_off]
+
 # flops off the chains
 set off_chain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-  if {[dict exists $on_chain $inst]} continue
+  if {[dict exists $on_chain $inst] || [is_spare $inst]} continue
   set name [$inst getName]
   if {[is_scan_flop $inst]} {
     fail unchained "scan flop $name lies on no chain"
@@ -484,6 +562,11 @@ dict for {port row} $rows {
   puts $handle [format "%5d %-6s %6d  %s -> %s" $port $group $flops $head $tail]
 }
 puts $handle ""
+puts $handle "spares on no chain: [expr {[llength $spares_off] / 2}]"
+foreach {name reason} $spares_off {
+  puts $handle "  $name: $reason"
+}
+puts $handle ""
 puts $handle "not on a chain: [expr {[llength $off_chain] / 2}]"
 foreach {name reason} $off_chain {
   puts $handle "  $name: $reason"
@@ -506,4 +589,4 @@ if {[llength $failures]} {
   puts "CHAIN CHECK FAIL: [llength $failures] failures, see $::env(REPORT)"
   exit 1
 }
-puts "CHAIN CHECK PASS: [dict size $rows] chains, [expr {[llength $off_chain] / 2}] flops off the chains with their reasons"
+puts "CHAIN CHECK PASS: [dict size $rows] chains, [expr {[llength $off_chain] / 2}] flops off the chains with their reasons, [expr {[llength $spares_off] / 2}] tied spare flops"
