@@ -1,10 +1,12 @@
 siena-bcjr design review
 ========================
 
-The plan was reviewed three times. The first two reviews came before
+The plan was reviewed four times. The first two reviews came before
 design work, each by reviewers who had only the requirements and the plan
 and worked concrete cases through it. The third read the plan of the
-1,000 MHz grade against its limits and budgets. The table keeps every
+1,000 MHz grade against its limits and budgets, and the fourth the plan of
+the spare cells and ECO 2 against the released register file, ECO 1's
+patch and the scan plan. The table keeps every
 fault that they could show, with the fix now in the siena-bcjr
 specification and the test or run that covers it. Runs named ``tb:NAME``
 are testbench runs (``+test=NAME``), and the others are the project's own
@@ -208,3 +210,49 @@ scripts and sign-off checks.
        is, and ECO 1's testbench change stays as released.
      - sign-off's bench, gatesim and mutants on the grade with ECO 1's
        patched testbench; the lock check
+   * - M1
+     - ECO 1 steers every offset from 0x40 up onto ``data_index`` 8, so a
+       ``SCRATCH`` decoded from ``data_index`` alone takes writes to 0x040
+       and 0xFC0 and answers reads there.
+     - serious
+     - A ninth flop registers in the address phase that the word address
+       is exactly 0x20, and the write enable and read select are that
+       flag. The flag also needs ``ahb_haddr[4:2]`` at 0: with
+       ``ahb_haddr[11:5]`` alone, ``tb:scratch`` found SCRATCH at 0x24 to
+       0x3C.
+     - ``tb:scratch`` and ``tb:ahb_alias`` on the doubly patched RTL
+       (``check-eco2-scratch``); gatesim and sign-off's equivalence on
+       ECO 2's netlist
+   * - M2
+     - The AHB inputs need hold delay against ``shift_clk_a``, and a
+       metal-only ECO cannot add a delay cell.
+     - serious
+     - The new flops take ``ahb_hwdata`` after the hold buffers that feed
+       the tap registers, and the west end's spare clusters hold
+       ``HB1xp67`` cells.
+     - sign-off's slack check in shift and func at FF on ECO 2's
+       database; flat timing in shift
+   * - M3
+     - Shift group A has one top chain (bit 162, 200 flops), so new flops
+       cannot be spread over several chains without crossing a group.
+     - serious
+     - All nine new flops join chain 162 in placement order (209 flops,
+       9.4% above the shortest chain).
+     - own chain check and shift through every chain on ECO 2's database
+   * - M4
+     - The chain check fails any scan flop on no chain, and the spare base
+       holds tied spare flops in both levels.
+     - serious
+     - The check knows spares by their instance names (``spare_*``) and
+       lists them first. A spare flop on no chain whose clock, data, scan
+       enable or scan input is not tied still fails.
+     - own chain check on both spare levels, with the planted faults
+       ``bypass`` (a functional flop off its chain) and ``spare_clocked``
+   * - M5
+     - Release 1.1's partition places at 52.30%, so 26 um2 of spares would
+       take it over 52.5%.
+     - serious
+     - Fourteen clusters (18.37 um2, 0.14 points), counted as placed, so
+       the partition reads 52.44%.
+     - own utilization check on the spare partition
+       (``check-utilization-spare``, 51.55 to 52.45%)

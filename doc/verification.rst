@@ -281,6 +281,35 @@ the planted fault that it has there. Three checks are the grade's own:
   abstract with one pin moved must fail. The grade places its signal pins
   from the same table, so the check shows that the placement took.
 
+The spare base (``make spare-part-signoff`` and ``make spare-top-signoff``)
+runs sign-off on ``signoff/bcjr_part_spare.toml`` and
+``signoff/bcjr_top_spare.toml`` and these own checks on each level's spare
+database:
+
+- ``check-utilization-spare`` reads release 1.1's placed partition and
+  adds the area of every ``spare_*`` cell of the spare database as if it
+  had been placed with it. It fails outside 51.55 to 52.45%, which keeps
+  0.05 points from each edge of the 51.5 to 52.5% window, and also when
+  the spare database is missing, holds no spare, or is another block. The
+  planted fault is the buffer copy above.
+- The chain trace lists each spare flop on no chain with its tie net
+  before it looks for scan flops off a chain. A spare flop on no chain with
+  any input that no tie cell drives fails (``FAIL spare``), and a spare
+  flop on a chain counts as a member. Both levels run the planted faults of
+  ``make signoff`` (``bypass`` takes a functional flop off its chain) and
+  ``spare_clocked``, which puts one tied spare flop's clock on a clock net.
+  A level with no tied spare flop stops that fault with an error.
+- The layout check and the shift simulation through every chain, as in
+  ``make signoff``.
+- The partition's abstract against ``tests/views/bcjr_part_abstract.txt``,
+  a table of release 1.1's partition abstract (``make abstract-table-part``),
+  with the moved pin as its planted fault.
+
+``make check-eco2-scratch`` runs ECO 2's test ``scratch`` as
+``check-eco1-alias`` runs ECO 1's: ``ahb,ahb_alias,scratch`` must pass on
+the doubly patched copy, and ``scratch`` must fail on the same copy with
+release 1.2's register file.
+
 ``check-grade-configs`` in ``make ci`` regenerates the grade's sign-off
 configurations from the released ones and compares them with the
 committed files, and ``ci-grade`` runs their ``lock``, ``design`` and

@@ -268,3 +268,59 @@ tree's non-default rule, the router has rewritten the tapered segments
 next to pins with the rule's name and the same geometry, so the
 ``nets_rerouted`` goal fails. The other checks have not been run on the
 ECO's layout.
+
+ECO 2: SCRATCH register
+=======================
+
+ECO 2 adds ``SCRATCH`` at offset 0x20 to release 1.2's function: eight
+bits written through byte lane 0, reset to 0 by the fabric reset, read as
+``{24'd0, scratch}``. Every other offset behaves as in release 1.2. It is
+meant to be made in metal only, on the spare base's routed top, by
+reconnecting spare cells near the register file.
+
+``eco2.patch`` applies after ``eco1.patch``, both with ``--fuzz=0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``rtl/top/bcjr_regfile.v``
+     - A ninth address-phase flop, ``data_scratch``, registers that the
+       word address is exactly 0x20 (``ahb_haddr[5]`` set, ``ahb_haddr[4:2]``
+       and ``ahb_haddr[11:6]`` clear). The eight SCRATCH flops load
+       ``ahb_hwdata[7:0]`` when ``write_byte0`` and that flag are high, and
+       read data bits 7 to 0 are ORed with SCRATCH under the flag.
+   * - ``tb/bcjr_tb.sv``
+     - New test ``scratch``. The ``ahb`` test counts 0x24 to 0x3F as
+       unmapped and checks SCRATCH after reset and after unmapped writes.
+   * - ``designs/bcjr_top.json``, ``designs/bcjr_part.json``
+     - The ``ahb`` run becomes ``+test=ahb,ahb_alias,scratch``.
+   * - ``doc/interface.rst``
+     - Section Registers: the SCRATCH row and the unmapped range.
+   * - ``doc/verification.rst``
+     - The ``ahb`` run's row names ``scratch``.
+
+The flag has to include ``ahb_haddr[4:2]``. ECO 1 folds every offset from
+0x40 up onto ``data_index`` 8, which is why the flag exists at all, but a
+flag of ``ahb_haddr[11:5] == 1`` alone still answers at 0x24 to 0x3C, as
+``scratch`` showed on a first version of the patch.
+
+``scratch`` writes and reads back several values, checks each byte lane
+with byte, halfword and word writes, writes beside SCRATCH (0x000, 0x024
+to 0x03C, 0x040, 0x060, 0x420, 0x7E0, 0xFC0 and 0xFE0) and checks that
+SCRATCH is unchanged and the written offset reads 0, and checks that a
+core reset keeps SCRATCH while a fabric reset clears it. Every transfer
+must end OKAY in one cycle.
+
+``make eco2-source`` builds the doubly patched copy in ``build/eco2/src``.
+``make check-eco2-scratch`` runs ``ahb,ahb_alias,scratch`` there (BENCH
+PASS) and ``scratch`` on the same copy with release 1.2's register file,
+where it fails: ``word writes to SCRATCH: SCRATCH reads 00000000 after
+writing 000000a5 to 020 (size 2), expected 000000a5``. ``make ci-eco2``
+runs the ``eco2`` configuration's lock, design and bench checks on the
+copy.
+
+The physical stage on the spare base (nine spare flops and the spare
+gates rewired, chain 162 extended to 209 flops) is not written in this
+version, so ``signoff/eco2.toml`` has no database to judge yet.

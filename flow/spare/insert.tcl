@@ -1,0 +1,194 @@
+# Spare cells into a routed database: fillers make room, spares and their tie cells go on the freed sites
+
+source [file dirname [info script]]/../scripts/session.tcl
+
+read_db $::env(SPARE_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The level's plan sets spare_clusters: name, target x and y in um, region
+# and the number of hold cells.
+source $::env(SPARE_PLAN)
+
+set cluster_cells {
+  flop0 SDFHx1 flop1 SDFHx1 ao22 AO22x1 xor XOR2xp5 buf BUFx2 nand NAND2xp5
+  nor NOR2xp33 inv0 INVx1 inv1 INVx1 tielo TIELOx1
+}
+
+global_route -start_incremental
+
+# filler runs
+# A run is a row's stretch of abutting fillers. Spares keep two sites from
+# the cells at either end of a run, because routed pin access on M1 can
+# reach a little past a cell's edge.
+set margin [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set fillers_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  lassign [$inst getLocation] x y
+  dict lappend fillers_by_row $y [list $x [[$inst getMaster] getWidth] $inst]
+}
+set runs {}
+dict for {y fillers} $fillers_by_row {
+  set run {}
+  foreach filler [lsort -integer -index 0 $fillers] {
+    lassign $filler x width inst
+    if {[llength $run] && $x == [lindex $run 1]} {
+      lset run 1 [expr {$x + $width}]
+      lset run 3 end+1 $inst
+    } else {
+      if {[llength $run]} {
+        lappend runs $run
+      }
+      set run [list $x [expr {$x + $width}] $y [list $inst] [$inst getOrient]]
+    }
+  }
+  lappend runs $run
+}
+puts "spare: [llength $runs] filler runs"
+
+# cluster placement
+# Each cell, widest first, takes the free stretch nearest the cluster's
+# target that can hold it. A run that a cell uses keeps its free end for
+# the next cell, of this cluster or another.
+set window_x [expr {20 * $dbu}]
+set window_y [expr {6 * $dbu}]
+set added {}
+set taken {}
+set removed_fillers {}
+set report_rows {}
+foreach cluster $spare_clusters {
+  lassign $cluster name target_x target_y region holds
+  set tx [expr {round($target_x * $dbu)}]
+  set ty [expr {round($target_y * $dbu)}]
+  set cells $cluster_cells
+  for {set index 0} {$index < $holds} {incr index} {
+    lappend cells hold$index HB1xp67
+  }
+  set near {}
+  for {set index 0} {$index < [llength $runs]} {incr index} {
+    lassign [lindex $runs $index] x0 x1 y
+    if {abs($y - $ty) > $window_y || $x1 < $tx - $window_x || $x0 > $tx + $window_x} continue
+    if {$x1 - $x0 < 2 * $margin + 162} continue
+    lappend near $index
+  }
+  set free {}
+  foreach index $near {
+    if {[dict exists $taken $index]} {
+      dict set free $index [dict get $taken $index]
+    } else {
+      lassign [lindex $runs $index] x0 x1
+      dict set free $index [list [expr {$x0 + $margin}] [expr {$x1 - $margin}]]
+    }
+  }
+  set order {}
+  foreach {role base} $cells {
+    set master [$db findMaster [cell_name $base RVT]]
+    if {$master eq "NULL"} {
+      error "spare: no master for $base"
+    }
+    lappend order [list $role $master [$master getWidth]]
+  }
+  set placed_cells {}
+  foreach item [lsort -integer -decreasing -index 2 $order] {
+    lassign $item role master width
+    set best {}
+    dict for {index span} $free {
+      lassign $span from to
+      if {$to - $from < $width} continue
+      set y [lindex $runs $index 2]
+      set distance [expr {abs($from + $width / 2 - $tx) + abs($y - $ty)}]
+      if {![llength $best] || $distance < [lindex $best 1]} {
+        set best [list $index $distance]
+      }
+    }
+    if {![llength $best]} {
+      error "spare: no room for $name $role within 20 um and 6 um of its target"
+    }
+    set index [lindex $best 0]
+    lassign [dict get $free $index] from to
+    dict set free $index [list [expr {$from + $width}] $to]
+    dict set taken $index [list [expr {$from + $width}] $to]
+    lassign [lindex $runs $index] - - y - orient
+    set inst [odb::dbInst_create $block $master ${name}_$role]
+    $inst setOrient $orient
+    $inst setLocation $from $y
+    lappend placed_cells [list $inst $index $from [expr {$from + $width}]]
+    lappend added $inst
+    lappend report_rows [format "%-18s %-20s %9.3f %9.3f %s %s %s" [$inst getName] [$master getName] \
+      [expr {double($from) / $dbu}] [expr {double($y) / $dbu}] $orient $name $region]
+  }
+
+  # fillers under the cluster's cells
+  foreach placed $placed_cells {
+    lassign $placed inst index from to
+    set kept {}
+    foreach filler [lindex $runs $index 3] {
+      lassign [$filler getLocation] x
+      set end [expr {$x + [[$filler getMaster] getWidth]}]
+      if {$end > $from && $x < $to} {
+        lappend removed_fillers [$filler getName]
+        odb::dbInst_destroy $filler
+      } else {
+        lappend kept $filler
+      }
+    }
+    lset runs $index 3 $kept
+  }
+
+  # tie net
+  set tie [odb::dbNet_create $block ${name}_tie]
+  [[$block findInst ${name}_tielo] findITerm L] connect $tie
+  foreach placed $placed_cells {
+    set inst [lindex $placed 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie
+      }
+    }
+  }
+}
+foreach inst $added {
+  $inst setPlacementStatus PLACED
+}
+puts "spare: [llength $spare_clusters] clusters, [llength $added] cells, [llength $removed_fillers] fillers removed"
+
+# fill the ends of the freed stretches
+set fillers {}
+foreach vt $vt_list {
+  foreach base {FILLER FILLERxp5} {
+    lappend fillers [cell_name $base $vt]
+  }
+}
+filler_placement -prefix SPARE_FILLER_ $fillers
+check_placement -verbose
+global_connect
+check_supplies $reports/spare_supplies.rpt
+
+global_route -end_incremental -congestion_report_file $reports/spare_congestion.rpt
+
+# reports
+set spare_area 0.0
+foreach inst $added {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set handle [open $reports/spare_insert.rpt w]
+puts $handle "start database $::env(SPARE_START)"
+puts $handle "clusters [llength $spare_clusters]"
+puts $handle "cells added [llength $added]"
+puts $handle [format "spare area %.3f um2" $spare_area]
+puts $handle "fillers removed [llength $removed_fillers]"
+puts $handle "nets added [llength $spare_clusters]"
+foreach row $report_rows {
+  puts $handle $row
+}
+close $handle
+set handle [open $reports/spare_fillers_removed.txt w]
+puts $handle [join [lsort $removed_fillers] \n]
+close $handle
+puts [exec head -6 $reports/spare_insert.rpt]
+
+write_db $out_dir/5_1_patch.odb

@@ -1,0 +1,202 @@
+# Spare stage routing: the tie nets on their global routes
+
+source [file dirname [info script]]/../scripts/session.tcl
+
+read_db $out_dir/5_1_patch.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file delete $out_dir/spare_route_again
+
+set nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend nets [$net getName]
+}
+set handle [open $out_dir/spare_route_nets.txt w]
+puts $handle [join $nets \n]
+close $handle
+set touched {}
+foreach name $nets {
+  dict set touched $name 1
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set touched [[$iterm getInst] getName] 1
+  }
+}
+puts "spare route: [llength $nets] tie nets"
+
+# held wiring
+# On a routed partition the detailed router reroutes nets far from any
+# change, where it reads markers of its own in the released wiring, and it
+# stopped with DRT-1231 (a pin without an access point) on four such nets
+# in four rounds. So every other net is held out of the router: its shapes
+# become obstructions, its wire is detached and its cell pins disconnected. The
+# router then sees only the tie nets, and afterwards every held net gets
+# its own wire and pins back unchanged. Only the nets that pass over a
+# cluster stay in the router's hands.
+proc via_boxes {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  set box [$via getBBox]
+  set x [expr {[$shape xMin] - [$box xMin]}]
+  set y [expr {[$shape yMin] - [$box yMin]}]
+  set boxes {}
+  foreach via_box [$via getBoxes] {
+    lappend boxes [list [$via_box getTechLayer] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+      [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+  }
+  return $boxes
+}
+
+# A net that an earlier round found in the way of a tie net stays with the
+# router, which may move it.
+set free_list $out_dir/spare_route_free.txt
+set free {}
+if {[file exists $free_list]} {
+  set handle [open $free_list]
+  set free [split [string trim [read $handle]] \n]
+  close $handle
+}
+
+set held {}
+set obstructions {}
+set owners {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  set boxes {}
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lappend boxes {*}[via_boxes $shape]
+        } else {
+          lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  if {[$net getName] in $free} continue
+  foreach box $boxes {
+    lappend obstructions [odb::dbObstruction_create $block {*}$box]
+    lappend owners [list [[lindex $box 0] getName] {*}[lrange $box 1 end] [$net getName]]
+  }
+  if {$wire ne "NULL"} {
+    $wire detach
+  }
+  # A port stays on its net, since the router needs every port's net. One
+  # port alone gives the router nothing to route.
+  if {[llength [$net getBTerms]] > 1} {
+    error "spare route: [$net getName] joins two ports"
+  }
+  # A dont_touch net (the top's clock nets) is cleared for the session.
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  $net clearGuides
+  lappend held [list $net $wire $iterms $touch]
+}
+puts "spare route: [llength $held] nets held, [llength $obstructions] obstructions, [llength $free] nets in the way left to the router"
+
+# detailed route
+# The router works on the tie nets alone. A marker that it leaves after 12
+# passes against a held wire names a net in the way for the next round.
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL"} {
+  odb::dbMarkerCategory_destroy $category
+}
+set drc_report $reports/spare_route_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+
+# held wiring back
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach item $held {
+  lassign $item net wire iterms touch
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $net setDoNotTouch $touch
+  if {$wire ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      error "spare route: the router wired the held net [$net getName]"
+    }
+    $wire attach $net
+  }
+}
+
+# markers on the tie nets and spare cells
+set own 0
+set others 0
+set text {}
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+}
+set in_the_way {}
+foreach {- rule sources layer_box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+  set mine 0
+  foreach source $sources {
+    regsub {^(net|inst|iterm|bterm):} $source {} name
+    regsub {/[^/]*$} $name {} owner
+    if {[dict exists $touched $name] || [dict exists $touched $owner]} {
+      set mine 1
+    }
+  }
+  if {$mine} {
+    incr own
+    regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $layer_box -> mx0 my0 mx1 my1 marker_layer
+    foreach coordinate {mx0 my0 mx1 my1} {
+      set $coordinate [expr {round([set $coordinate] * $dbu)}]
+    }
+    foreach owner $owners {
+      lassign $owner layer x0 y0 x1 y1 name
+      if {$layer eq $marker_layer && $x1 >= $mx0 - 50 && $x0 <= $mx1 + 50 && $y1 >= $my0 - 50 && $y0 <= $my1 + 50 && $name ni $in_the_way} {
+        lappend in_the_way $name
+      }
+    }
+  } else {
+    incr others
+  }
+}
+set handle [open $reports/spare_route.rpt w]
+puts $handle "tie nets [llength $nets]"
+puts $handle "nets held out of the router [llength $held]"
+puts $handle "nets in the way left to the router [llength $free]"
+puts $handle "router markers on the tie nets and spare cells $own"
+puts $handle "router markers elsewhere $others"
+close $handle
+puts [exec cat $reports/spare_route.rpt]
+if {$own && [llength $in_the_way]} {
+  set handle [open $free_list a]
+  puts $handle [join $in_the_way \n]
+  close $handle
+  close [open $out_dir/spare_route_again w]
+  puts "spare route: $own markers, [llength $in_the_way] nets in the way for another round: [join $in_the_way {, }]"
+} else {
+  if {$own} {
+    error "the router left $own violations on the tie nets and spare cells, see $drc_report"
+  }
+  set antenna_count [check_antennas -report_file $reports/spare_route_antennas.rpt]
+  if {$antenna_count} {
+    error "$antenna_count nets break antenna rules, see $reports/spare_route_antennas.rpt"
+  }
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+  write_db $out_dir/5_eco.odb
+}
