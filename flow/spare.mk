@@ -57,7 +57,8 @@ endef
 $(eval $(call spare_level,part,PART,bcjr_part,flow/bcjr_part/settings.tcl flow/scripts/platform.tcl flow/scripts/session.tcl,$(PART_SDC_ALL),))
 $(eval $(call spare_level,top,TOP,bcjr_top,flow/eco1/settings.tcl flow/bcjr_top/settings.tcl flow/scripts/platform.tcl flow/scripts/session.tcl,$(TOP_SDC_ALL) $(SPARE_PART_OUT)/views/bcjr_part.gds,$(PYTHON) flow/handoff/gds.py $(SPARE_TOP_OUT)/6_final.gds bcjr_top bcjr_part))
 
-$(SPARE_TOP_OUT)/5_1_patch.odb: $(SPARE_PART_OUT)/views/final.done
+# The top merges the spare partition's GDS in its final stage.
+$(SPARE_STAMPS)/top_final.sha: $(SPARE_PART_OUT)/views/final.done
 
 # views of the spare partition, one corner a session
 $(SPARE_STAMPS)/part_views.sha: $(SPARE_PART_OUT)/6_final.spef FORCE

@@ -45,19 +45,22 @@ figure = "cells_removed"
 max = 0
 
 # Nets rerouted
-# SCRATCH takes nine spare flops and, in the gate plan of the ECO stage,
-# up to 56 spare gates, each with a new output net: 56, and the nine flops'
-# outputs: 65. Nets of the base that gain or lose a pin: the register
-# file's leaf clock nets and scan_en nets that the flops join (4), the
-# eight ahb_hwdata branch nets after their hold buffers, five address
-# nets, the select, reset and write-byte nets (3), the eight read-data
-# nets that now feed the merge gates, the chain link that the nine flops
-# are spliced into (1) and the tie nets of the clusters whose cells are
-# taken (at most 11): 40. The bound is the sum, 105; the keep stage writes
-# the start's wire back on any other net that the router rewrites.
+# The stage's gate plan takes 60 spare gates and nine spare flops, each with
+# a new output net: 69. Nets of the base that gain or lose a pin: the
+# write strobe's and lane 0's flop outputs (2), two leaf clock nets and two
+# scan enable nets of the register file (4), ECO 1's six port nets of
+# ahb_haddr[11:6], four address nets after their hold buffers and the
+# select (5), the reset net (1), the eight ahb_hwdata nets after the hold
+# buffers of the taps' branch, the eight read data nets that now feed the
+# merge gates, the chain link that the nine flops are spliced into (1) and
+# the tie nets of the 16 clusters whose cells are taken: 51, so 120 in all
+# (reports/eco2_rewire.rpt lists them). Every other net is held out of the
+# router, except a net that a routing round finds in the way, and the keep
+# stage writes the start's wire back on it unless it lies within 2 um of an
+# ECO wire. The bound allows 20 such nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 105
+max = 140
 
 [[macro]]
 name = "fakeregfile_64x64"

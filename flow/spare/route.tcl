@@ -1,4 +1,4 @@
-# Spare stage routing: the tie nets on their global routes
+# Routing of the nets without wires (a spare stage's tie nets, an ECO's rewired nets) with every other net held
 
 source [file dirname [info script]]/../scripts/session.tcl
 
@@ -24,7 +24,7 @@ foreach name $nets {
     dict set touched [[$iterm getInst] getName] 1
   }
 }
-puts "spare route: [llength $nets] tie nets"
+puts "spare route: [llength $nets] nets to route"
 
 # held wiring
 # On a routed partition the detailed router reroutes nets far from any
@@ -33,8 +33,48 @@ puts "spare route: [llength $nets] tie nets"
 # in four rounds. So every other net is held out of the router: its shapes
 # become obstructions, its wire is detached and its cell pins disconnected. The
 # router then sees only the tie nets, and afterwards every held net gets
-# its own wire and pins back unchanged. Only the nets that pass over a
-# cluster stay in the router's hands.
+# its own wire and pins back unchanged.
+#
+# Only the held shapes near the nets to route become obstructions: those
+# in a 10 um bin that the box of a routed net's pins, grown by 5 um,
+# reaches. The router stays near its global routes, which lie in those
+# boxes, and fewer obstructions keep its memory and passes small.
+set bin [expr {10 * $dbu}]
+set reach [expr {5 * $dbu}]
+set bins {}
+foreach name $nets {
+  set box {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst_box [[$iterm getInst] getBBox]
+    set x [$inst_box xMin]
+    set y [$inst_box yMin]
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+    for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+      dict set bins $bx,$by 1
+    }
+  }
+}
+
+proc near_routes {box} {
+  global bins bin
+  lassign $box - x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {[dict exists $bins $bx,$by]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc via_boxes {shape} {
   set via [$shape getTechVia]
   if {$via eq "NULL"} {
@@ -86,6 +126,7 @@ foreach net [$block getNets] {
   }
   if {[$net getName] in $free} continue
   foreach box $boxes {
+    if {![near_routes $box]} continue
     lappend obstructions [odb::dbObstruction_create $block {*}$box]
     lappend owners [list [[lindex $box 0] getName] {*}[lrange $box 1 end] [$net getName]]
   }
@@ -174,10 +215,10 @@ foreach {- rule sources layer_box} [regexp -all -inline {violation type: ([^\n]*
   }
 }
 set handle [open $reports/spare_route.rpt w]
-puts $handle "tie nets [llength $nets]"
+puts $handle "nets to route [llength $nets]"
 puts $handle "nets held out of the router [llength $held]"
 puts $handle "nets in the way left to the router [llength $free]"
-puts $handle "router markers on the tie nets and spare cells $own"
+puts $handle "router markers on the routed nets and their cells $own"
 puts $handle "router markers elsewhere $others"
 close $handle
 puts [exec cat $reports/spare_route.rpt]
@@ -189,7 +230,7 @@ if {$own && [llength $in_the_way]} {
   puts "spare route: $own markers, [llength $in_the_way] nets in the way for another round: [join $in_the_way {, }]"
 } else {
   if {$own} {
-    error "the router left $own violations on the tie nets and spare cells, see $drc_report"
+    error "the router left $own violations on the routed nets and their cells, see $drc_report"
   }
   set antenna_count [check_antennas -report_file $reports/spare_route_antennas.rpt]
   if {$antenna_count} {
