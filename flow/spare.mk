@@ -109,7 +109,7 @@ SPARE_RECORD ?=
 SPARE_PART_START_DIR = $(patsubst %/,%,$(dir $(SPARE_PART_START)))
 SPARE_TOP_START_DIR = $(patsubst %/,%,$(dir $(SPARE_TOP_START)))
 SPARE_PART_OWN := spare-check-utilization spare-check-layout-part spare-check-chains-part spare-check-scan-part spare-check-abstract-part
-SPARE_TOP_OWN := spare-check-layout-top spare-check-chains-top spare-check-scan-top
+SPARE_TOP_OWN := spare-check-layout-top spare-check-chains-top spare-check-scan-top spare-check-abstract-top
 .PHONY: spare-part-signoff spare-top-signoff $(SPARE_PART_OWN) $(SPARE_TOP_OWN) \
   $(addprefix spare-verdict-,signoff-part signoff-top $(SPARE_PART_OWN) $(SPARE_TOP_OWN))
 
@@ -175,3 +175,15 @@ spare-check-abstract-part:
 .PHONY: spare-abstract-part
 spare-abstract-part:
 	$(call abstract_check,$(SPARE_PART_OUT)/views/bcjr_part.lef,bcjr_part,tests/views/bcjr_part_abstract.txt)
+
+# the spare top's abstract, by the hand-off script, against release 1.2's
+# table, with a moved pin
+spare-check-abstract-top:
+	@mkdir -p $(SPARE_CHECKS)/abstract/top
+	LEVEL_DIR=flow/eco1 OUT_DIR=$(SPARE_TOP_OUT) THREADS=4 HANDOFF_DIR=$(SPARE_CHECKS)/abstract/top WORK_DIR=$(SPARE_CHECKS)/abstract/top \
+	  TMPDIR=/tmp BLOCK_VIEWS=$(SPARE_PART_OUT)/views $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl -log $(SPARE_CHECKS)/abstract/top/abstract.log > /dev/null
+	$(MAKE) --no-print-directory HANDOFF_WORK=$(SPARE_CHECKS)/abstract spare-abstract-top
+
+.PHONY: spare-abstract-top
+spare-abstract-top:
+	$(call abstract_check,$(SPARE_CHECKS)/abstract/top/bcjr_top.lef)
