@@ -85,12 +85,12 @@ spare-pictures: $(SPARE_PART_OUT)/6_final.odb $(SPARE_TOP_OUT)/6_final.odb
 	LEVEL_DIR=flow/eco1 BLOCK_VIEWS=$(SPARE_PART_OUT)/views ODB=$(SPARE_TOP_OUT)/6_final.odb PNG=runs/spare_top.png \
 	  WORK_DIR=$(SPARE_TOP_OUT)/picture $(OPENROAD) flow/spare/picture.tcl
 
-# The fillers that each level's stage removed, into its configuration's
+# The spare flops that each level's stage placed, into its configuration's
 # [frozen] except list
 .PHONY: spare-except
 spare-except: $(SPARE_PART_OUT)/5_1_patch.odb $(SPARE_TOP_OUT)/5_1_patch.odb
-	$(PYTHON) flow/spare/except.py $(SPARE_PART_OUT)/reports/spare_fillers_removed.txt signoff/bcjr_part_spare.toml
-	$(PYTHON) flow/spare/except.py $(SPARE_TOP_OUT)/reports/spare_fillers_removed.txt signoff/bcjr_top_spare.toml
+	$(PYTHON) flow/spare/except.py $(SPARE_PART_OUT)/reports/spare_insert.rpt signoff/bcjr_part_spare.toml
+	$(PYTHON) flow/spare/except.py $(SPARE_TOP_OUT)/reports/spare_insert.rpt signoff/bcjr_top_spare.toml
 
 # The spare configurations' lock and design checks (continuous
 # integration). The top's design file is release 1.2's, from the patched

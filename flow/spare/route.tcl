@@ -30,15 +30,19 @@ puts "spare route: [llength $nets] nets to route"
 # On a routed partition the detailed router reroutes nets far from any
 # change, where it reads markers of its own in the released wiring, and it
 # stopped with DRT-1231 (a pin without an access point) on four such nets
-# in four rounds. So every other net is held out of the router: its shapes
-# become obstructions, its wire is detached and its cell pins disconnected. The
-# router then sees only the tie nets, and afterwards every held net gets
-# its own wire and pins back unchanged.
+# in four rounds (run spare-route-01). So every other net is held out of
+# the router: it is made a special net for the session, its wire is
+# detached, and its shapes near the nets to route become special wires of
+# it, which the router keeps clear of and never reroutes. Its cell pins are
+# disconnected for the session. Obstructions in
+# their place were not enough: the router put tie nets across held wires
+# at the spares' pins without a marker, and sign-off found the shorts.
+# Afterwards every held net gets its own wire back unchanged.
 #
-# Only the held shapes near the nets to route become obstructions: those
-# in a 10 um bin that the box of a routed net's pins, grown by 5 um,
-# reaches. The router stays near its global routes, which lie in those
-# boxes, and fewer obstructions keep its memory and passes small.
+# Only the held shapes near the nets to route are drawn: those in a 10 um
+# bin that the box of a routed net's pins, grown by 5 um, reaches. The
+# router stays near its global routes, which lie in those boxes, and fewer
+# shapes keep its memory and passes small.
 set bin [expr {10 * $dbu}]
 set reach [expr {5 * $dbu}]
 set bins {}
@@ -102,14 +106,15 @@ if {[file exists $free_list]} {
 }
 
 set held {}
-set obstructions {}
 set owners {}
+set boxes_made 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  if {[$net getName] in $free} continue
   set wire [$net getWire]
-  set boxes {}
+  set pieces {}
   if {$wire ne "NULL"} {
     set shapes [odb::dbWirePathItr]
     $shapes begin $wire
@@ -117,38 +122,60 @@ foreach net [$block getNets] {
       while {[$shapes getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
         if {[$shape isVia]} {
-          lappend boxes {*}[via_boxes $shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set box [$via getBBox]
+          lappend pieces [list via $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] [via_boxes $shape]]
         } else {
-          lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set box [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend pieces [list wire {*}$box [list $box]]
         }
       }
     }
-  }
-  if {[$net getName] in $free} continue
-  foreach box $boxes {
-    if {![near_routes $box]} continue
-    lappend obstructions [odb::dbObstruction_create $block {*}$box]
-    lappend owners [list [[lindex $box 0] getName] {*}[lrange $box 1 end] [$net getName]]
-  }
-  if {$wire ne "NULL"} {
     $wire detach
   }
-  # A port stays on its net, since the router needs every port's net. One
-  # port alone gives the router nothing to route.
+  # The cell pins leave the net for the session too, since the router
+  # crashed writing access points for the pins of special nets. A port
+  # stays, since the router needs every port's net, and a dont_touch net
+  # (the top's clock nets) is cleared for the session.
   if {[llength [$net getBTerms]] > 1} {
     error "spare route: [$net getName] joins two ports"
   }
-  # A dont_touch net (the top's clock nets) is cleared for the session.
   set touch [$net isDoNotTouch]
   $net setDoNotTouch 0
   set iterms [$net getITerms]
   foreach iterm $iterms {
     $iterm disconnect
   }
+  $net setSpecial
   $net clearGuides
-  lappend held [list $net $wire $iterms $touch]
+  set swire NULL
+  foreach piece $pieces {
+    set near 0
+    foreach box [lindex $piece end] {
+      if {[near_routes $box]} {
+        set near 1
+      }
+    }
+    if {!$near} continue
+    if {$swire eq "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+    }
+    if {[lindex $piece 0] eq "via"} {
+      odb::dbSBox_create $swire {*}[lrange $piece 1 3] NONE
+    } else {
+      odb::dbSBox_create $swire {*}[lrange $piece 1 5] NONE
+    }
+    incr boxes_made
+    foreach box [lindex $piece end] {
+      lappend owners [list [[lindex $box 0] getName] {*}[lrange $box 1 end] [$net getName]]
+    }
+  }
+  lappend held [list $net $wire $swire $iterms $touch]
 }
-puts "spare route: [llength $held] nets held, [llength $obstructions] obstructions, [llength $free] nets in the way left to the router"
+puts "spare route: [llength $held] nets held, $boxes_made special shapes, [llength $free] nets in the way left to the router"
 
 # detailed route
 # The router works on the tie nets alone. A marker that it leaves after 12
@@ -162,11 +189,12 @@ file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
 
 # held wiring back
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
 foreach item $held {
-  lassign $item net wire iterms touch
+  lassign $item net wire swire iterms touch
+  if {$swire ne "NULL"} {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
   foreach iterm $iterms {
     $iterm connect $net
   }
