@@ -67,13 +67,44 @@ every net with the release.
      - 7.9 min
      - 0
 
-The last is the stage. In its first round 12 markers remained, all against
+The last was the stage's first form. In its first round 12 markers remained, all against
 held wires at the spares' pins, and six held nets owned those wires
 (``backward_magnitudes[32]``, ``net1182``, ``_24686_``, ``net1139``,
 ``_21704_``, ``net1237``). The second round left those six to the router
 with their wires, and ended with no marker and no antenna violation. The
 keep stage writes the start's wire back on any of the six that the router
 moved, unless it lies within 2 um of a tie net.
+
+Sign-off of that partition (run ``spare-part-01``, commit 405b63e) then
+failed ``routing`` and ``lvs``: 36 shorts, 46 between tie nets and held
+wires at the spares' pins and 52 between the spare flops' own M2 and V1
+shapes and held wires that ran over the fillers. The router had left no
+marker, so it had not held the tie nets clear of the obstructions there,
+and an obstruction under a placed cell is no marker at all. The stage now
+makes each held net a special net for the session, with its nearby shapes
+as special wires. The router keeps clear of those as it does of the
+supply rails, reports a held wire that crosses a spare cell, and never
+reroutes it. Its cell pins are still disconnected, since with them on a
+special net the router crashed writing access points at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - held shapes
+     - rounds
+     - time
+     - markers left
+   * - obstructions
+     - 1,039,394
+     - 2 (6 nets left to the router)
+     - 7.9 min
+     - 0, but 36 shorts at sign-off
+   * - special wires
+     - 489,288
+     - 2 (5 nets left to the router)
+     - 5.4 min
+     - 0
 
 On the top, the first held round stopped at once with ODB-0372, since the
 top's clock nets are ``dont_touch`` and their pins cannot be disconnected.
@@ -82,12 +113,11 @@ The session clears the flag on each held net and sets it back afterwards.
 Notes
 -----
 
-- Obstructions are made only from held shapes in a 10 um bin that a
-  routed net's pin box, grown by 5 um, reaches. On the partition that
-  still covers most of the die (1.04 million obstructions against 1.64
-  million for every shape), and the session peaked at about 22 GB. A
-  second routing session beside it was killed for memory once, so the
-  spare stages run one at a time.
+- Held shapes are drawn only in a 10 um bin that a routed net's pin box,
+  grown by 5 um, reaches. On the partition that still covers most of the
+  die, and the session with obstructions peaked at about 22 GB. A second
+  routing session beside it was killed for memory once, so the spare
+  stages run one at a time.
 - The sessions read the flow scripts line by line as they run, so a
   script edited during a run can end the run with a Tcl error. One round
   was lost that way and run again.

@@ -49,8 +49,11 @@ done
 wait
 
 # design as stitched
-# Every scan flop of the netlist must lie on a chain of the report.
-flops=$(grep -cE '^ *SDFH' "$out/design.v" || true)
+# Every scan flop of the netlist must lie on a chain of the report. Tied
+# spare flops (spare_*) are left out of the count, since they lie on no
+# chain; the chain check shows that each of them is tied. A spare flop put
+# on a chain would make the chains longer than the count, and fail.
+flops=$(grep -E '^ *SDFH' "$out/design.v" | grep -cv ' spare_c' || true)
 stitched=$(awk "/$chain_line/ {sum += \$3} END {print sum + 0}" "$report")
 if [ "$flops" -ne "$stitched" ]; then
   echo "scan: FAIL, the netlist holds $flops scan flops and the chains $stitched"
