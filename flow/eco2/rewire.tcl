@@ -233,19 +233,24 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 # flops
 # The nine flops take the spare flops nearest the taps, each clocked from
-# the register file's leaf clock net and on the scan enable net of the
-# register file flop nearest to it.
+# the leaf clock net of the register file flop nearest to it and on that
+# flop's scan enable net.
 set regfile_flops {}
 foreach inst [$block getInsts] {
   if {[string match u_regfile.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
     lappend regfile_flops $inst
   }
 }
+# A leaf clock net takes at most three of the new flops, so that no leaf
+# driver's slew or the leaf's skew moves much.
+set leaf_loads {}
 proc nearest_flop {inst} {
-  global regfile_flops
+  global regfile_flops leaf_loads
   lassign [$inst getLocation] x y
   set best NULL
   foreach flop $regfile_flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 3} continue
     lassign [$flop getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -268,6 +273,7 @@ foreach entry $new_flops {
   lassign $entry name point data output
   set flop [take flop $point]
   set neighbour [nearest_flop $flop]
+  dict incr leaf_loads [[pin_net $neighbour CLK] getName]
   attach [$flop findITerm D] $data
   attach [$flop findITerm QN] $output
   attach [$flop findITerm CLK] [pin_net $neighbour CLK]

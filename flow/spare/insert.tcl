@@ -47,16 +47,95 @@ dict for {y fillers} $fillers_by_row {
   }
   lappend runs $run
 }
-puts "spare: [llength $runs] filler runs"
+
+# routed wiring over the fillers
+# The release's wires run over its fillers. SDFHx1 draws its pins and
+# shapes on M2 across nearly its whole width, and every spare needs the M2
+# above its pins for its tie net and for a later ECO, so a spare only goes
+# where no wire or via on M1 or M2 comes within 0.1 um of it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [tcl::mathfunc::min {*}[dict keys $fillers_by_row]]
+set clear [expr {round(0.1 * $dbu)}]
+set blocked {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set shapes [odb::dbWirePathItr]
+  $shapes begin [$net getWire]
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      set x0 [expr {[$shape xMin] - $clear}]
+      set x1 [expr {[$shape xMax] + $clear}]
+      set first [expr {int(floor(double([$shape yMin] - $clear - $row_base) / $row_height))}]
+      set last [expr {int(floor(double([$shape yMax] + $clear - $row_base) / $row_height))}]
+      for {set row $first} {$row <= $last} {incr row} {
+        dict lappend blocked [expr {$row_base + $row * $row_height}] [list $x0 $x1]
+      }
+    }
+  }
+}
+
+# Each run, less its margins, is cut where a wire comes near, on the site
+# grid, and a piece that can hold the smallest spare is a stretch of its
+# own.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set pieces {}
+foreach run $runs {
+  lassign $run x0 x1 y fillers orient
+  set from [expr {$x0 + $margin}]
+  set end [expr {$x1 - $margin}]
+  set cuts {}
+  if {[dict exists $blocked $y]} {
+    foreach cut [dict get $blocked $y] {
+      lassign $cut c0 c1
+      if {$c1 > $from && $c0 < $end} {
+        lappend cuts $cut
+      }
+    }
+  }
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut c0 c1
+    set piece_end [expr {$x0 + ($c0 - $x0) / $site * $site}]
+    if {$piece_end > $from} {
+      lappend pieces [list $from $piece_end $y $fillers $orient]
+    }
+    set from [expr {max($from, $x0 + ($c1 - $x0 + $site - 1) / $site * $site)}]
+  }
+  if {$end > $from} {
+    lappend pieces [list $from $end $y $fillers $orient]
+  }
+}
+set runs {}
+foreach piece $pieces {
+  if {[lindex $piece 1] - [lindex $piece 0] >= 162} {
+    lappend runs $piece
+  }
+}
+puts "spare: [llength $runs] stretches of fillers clear of M1 and M2 wiring"
 
 # cluster placement
-# Each cell, widest first, takes the free stretch nearest the cluster's
-# target that can hold it. A run that a cell uses keeps its free end for
-# the next cell, of this cluster or another.
+# The first flop takes the clear stretch nearest the cluster's target,
+# within 100 um, since a stretch clear of M2 as long as a flop can lie far
+# from logic. The other cells, widest first, then take the clear stretch
+# nearest that flop, within 20 um and 6 um. A stretch that a cell uses
+# keeps its free end for the next cell, of this cluster or another.
+set flop_window [expr {100 * $dbu}]
 set window_x [expr {20 * $dbu}]
 set window_y [expr {6 * $dbu}]
 set added {}
 set taken {}
+set gone {}
 set removed_fillers {}
 set report_rows {}
 foreach cluster $spare_clusters {
@@ -67,22 +146,7 @@ foreach cluster $spare_clusters {
   for {set index 0} {$index < $holds} {incr index} {
     lappend cells hold$index HB1xp67
   }
-  set near {}
-  for {set index 0} {$index < [llength $runs]} {incr index} {
-    lassign [lindex $runs $index] x0 x1 y
-    if {abs($y - $ty) > $window_y || $x1 < $tx - $window_x || $x0 > $tx + $window_x} continue
-    if {$x1 - $x0 < 2 * $margin + 162} continue
-    lappend near $index
-  }
-  set free {}
-  foreach index $near {
-    if {[dict exists $taken $index]} {
-      dict set free $index [dict get $taken $index]
-    } else {
-      lassign [lindex $runs $index] x0 x1
-      dict set free $index [list [expr {$x0 + $margin}] [expr {$x1 - $margin}]]
-    }
-  }
+  set placed_cells {}
   set order {}
   foreach {role base} $cells {
     set master [$db findMaster [cell_name $base RVT]]
@@ -91,51 +155,61 @@ foreach cluster $spare_clusters {
     }
     lappend order [list $role $master [$master getWidth]]
   }
-  set placed_cells {}
+  set limit_x $flop_window
+  set limit_y $flop_window
   foreach item [lsort -integer -decreasing -index 2 $order] {
     lassign $item role master width
     set best {}
-    dict for {index span} $free {
-      lassign $span from to
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      lassign [lindex $runs $index] x0 x1 y
+      if {abs($y - $ty) > $limit_y || $x1 < $tx - $limit_x || $x0 > $tx + $limit_x} continue
+      if {[dict exists $taken $index]} {
+        lassign [dict get $taken $index] from to
+      } else {
+        set from $x0
+        set to $x1
+      }
       if {$to - $from < $width} continue
-      set y [lindex $runs $index 2]
       set distance [expr {abs($from + $width / 2 - $tx) + abs($y - $ty)}]
       if {![llength $best] || $distance < [lindex $best 1]} {
-        set best [list $index $distance]
+        set best [list $index $distance $from $to]
       }
     }
     if {![llength $best]} {
-      error "spare: no room for $name $role within 20 um and 6 um of its target"
+      error "spare: no room for $name $role within [expr {$limit_x / $dbu}] um of [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}]"
     }
-    set index [lindex $best 0]
-    lassign [dict get $free $index] from to
-    dict set free $index [list [expr {$from + $width}] $to]
+    lassign $best index - from to
     dict set taken $index [list [expr {$from + $width}] $to]
     lassign [lindex $runs $index] - - y - orient
     set inst [odb::dbInst_create $block $master ${name}_$role]
     $inst setOrient $orient
     $inst setLocation $from $y
     lappend placed_cells [list $inst $index $from [expr {$from + $width}]]
+    if {$limit_x == $flop_window} {
+      set tx [expr {$from + $width / 2}]
+      set ty $y
+      set limit_x $window_x
+      set limit_y $window_y
+    }
     lappend added $inst
     lappend report_rows [format "%-18s %-20s %9.3f %9.3f %s %s %s" [$inst getName] [$master getName] \
       [expr {double($from) / $dbu}] [expr {double($y) / $dbu}] $orient $name $region]
   }
 
   # fillers under the cluster's cells
+  # Pieces of one run share its fillers, so a removed filler is remembered.
   foreach placed $placed_cells {
     lassign $placed inst index from to
-    set kept {}
     foreach filler [lindex $runs $index 3] {
+      if {[dict exists $gone $filler]} continue
       lassign [$filler getLocation] x
       set end [expr {$x + [[$filler getMaster] getWidth]}]
       if {$end > $from && $x < $to} {
+        dict set gone $filler 1
         lappend removed_fillers [$filler getName]
         odb::dbInst_destroy $filler
-      } else {
-        lappend kept $filler
       }
     }
-    lset runs $index 3 $kept
   }
 
   # tie net
