@@ -182,8 +182,15 @@ set west {8 117}
 set middle {40 112}
 set taps {62 114}
 
+set flag [odb::dbNet_create $block eco2_data_scratch]
+set scratch {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  dict set scratch $bit [odb::dbNet_create $block eco2_scratch$bit]
+}
+
 # Flag: data_scratch_next = released & (select ? word_0x20 : data_scratch).
-# Each flop stores the inverse of its next state, so that QN gives it.
+# Each flop stores the inverse of its next state, so that QN gives it. The
+# address decode has the least time, so its gates are taken first.
 set outside_low_a [gate nor $west nor_h67 [list A [dict get $upper 6] B [dict get $upper 7]]]
 set outside_low_b [gate nor $west nor_h89 [list A [dict get $upper 8] B [dict get $upper 9]]]
 set outside_low_c [gate nor $west nor_h1011 [list A [dict get $upper 10] B [dict get $upper 11]]]
@@ -195,10 +202,28 @@ set low_bits_b [gate nor $west nor_h2_h5low [list A [dict get $address 2] B $add
 set low_bits [gate ao22 $west offset_low [list A1 $low_bits_a A2 $low_bits_b]]
 set word_0x20 [gate ao22 $west word_0x20 [list A1 $low_bits A2 $outside_low]]
 
-set flag [odb::dbNet_create $block eco2_data_scratch]
 set select [gate inv $west select [list A $select_low]]
 set flag_next [gate ao22 $west flag_next [list A1 $select A2 $word_0x20 B1 $select_low B2 $flag]]
 set flag_d [gate nand $west flag_d [list A $reset_released B $flag_next]]
+
+# Read: data bit i gains scratch & data_scratch. The two never meet on one
+# cycle, because the flag comes with data_index 8, whose read data is 0, so
+# the merge is an XOR. It sits by the read data's first buffer at the west
+# edge, so that the register file's own gate keeps driving the long wire
+# there, as it did in release 1.2. The flag's inverse comes from two
+# inverters of four loads each.
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {$bit % 4 == 0} {
+    set flag_low [gate inv $west data_scratch_low$bit [list A $flag]]
+  }
+  set value [dict get $scratch $bit]
+  lassign [dict get $read_data $bit] old buffer_pin
+  set at [lmap coordinate [[$buffer_pin getInst] getLocation] {expr {double($coordinate) / $dbu}}]
+  set value_low [gate inv $taps scratch_low$bit [list A $value]]
+  set shown [gate nor $at shown$bit [list A $flag_low B $value_low]]
+  set merged [gate xor $at read$bit [list A $old B $shown]]
+  attach $buffer_pin $merged
+}
 
 # Write: write_byte0 & data_scratch, with the reset released
 set write_lane0 [gate nor $middle write_lane0 [list A $write_low B $lane0_low]]
@@ -207,28 +232,12 @@ set write_net [gate inv $middle write_scratch [list A $write_low_net]]
 set reset_held [gate inv $middle reset_held [list A $reset_released]]
 set load [gate nor $middle load [list A $reset_held B $write_low_net]]
 set keep [gate nor $middle keep [list A $reset_held B $write_net]]
-set flag_low [gate inv $west data_scratch_low [list A $flag]]
 
-# Bits: next = load ? ahb_hwdata : (keep ? scratch : 0), and read data
-# bit i gains scratch & data_scratch. The two never meet on one cycle,
-# because the flag comes with data_index 8, whose read data is 0, so
-# the merge is an XOR. It sits by the read data's first buffer at the
-# west edge, so that the register file's own gate keeps driving the long
-# wire there, as it did in release 1.2.
-set scratch {}
-for {set bit 0} {$bit < 8} {incr bit} {
-  dict set scratch $bit [odb::dbNet_create $block eco2_scratch$bit]
-}
+# Bits: next = load ? ahb_hwdata : (keep ? scratch : 0)
 for {set bit 0} {$bit < 8} {incr bit} {
   set value [dict get $scratch $bit]
   set next [gate ao22 $taps next$bit [list A1 $load A2 [dict get $write_data $bit] B1 $keep B2 $value]]
   set d($bit) [gate inv $taps d$bit [list A $next]]
-  set value_low [gate inv $taps scratch_low$bit [list A $value]]
-  lassign [dict get $read_data $bit] old buffer_pin
-  set at [lmap value [[$buffer_pin getInst] getLocation] {expr {double($value) / $dbu}}]
-  set shown [gate nor $at shown$bit [list A $flag_low B $value_low]]
-  set merged [gate xor $at read$bit [list A $old B $shown]]
-  attach $buffer_pin $merged
 }
 
 # flops
