@@ -5,6 +5,8 @@ source [file dirname [info script]]/../scripts/session.tcl
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
 
 proc um {point} {
   global dbu
@@ -402,13 +404,14 @@ set handle [open $reports/scan_chains.rpt w]
 puts -nonewline $handle $report_text
 close $handle
 
-# changed nets lose their wires
+# changed nets lose their wires and get global routes
 foreach name [lsort [dict keys $changed_nets]] {
   set net [dict get $changed_nets $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental -congestion_report_file $reports/eco2_congestion.rpt
 
 set handle [open $reports/eco2_rewire.rpt w]
 puts $handle "start database $::env(ECO_START)"
