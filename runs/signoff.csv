@@ -25,6 +25,19 @@ bcjr_part_1000,setup_slack_ns,0.012381
 bcjr_part_1000,synth_cells,40128
 bcjr_part_1000,timed_endpoints,33934
 bcjr_part_1000,wire_length_um,213380
+bcjr_part_spare,bench_steps_per_kcycle,5997
+bcjr_part_spare,cell_area_um2,6078.08
+bcjr_part_spare,core_area_um2,12965
+bcjr_part_spare,die_area_um2,14027.4
+bcjr_part_spare,excepted_endpoints,0
+bcjr_part_spare,exceptions,6
+bcjr_part_spare,hold_slack_ns,0.003927
+bcjr_part_spare,period_ns,1.111
+bcjr_part_spare,power_mw,44.8511
+bcjr_part_spare,setup_slack_ns,0.045273
+bcjr_part_spare,synth_cells,40128
+bcjr_part_spare,timed_endpoints,33934
+bcjr_part_spare,wire_length_um,213816
 bcjr_top,bench_steps_per_kcycle,5997
 bcjr_top,cell_area_um2,2791.08
 bcjr_top,core_area_um2,108525
