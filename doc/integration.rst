@@ -622,6 +622,84 @@ block:
   +12.4 ps, hold +6.0 ps; ``runs/flat_timing_1000.txt``). Its hold margin
   at FF is thin: +5.1 ps in the top's sign-off.
 
+Release 2.1: spare cells and SCRATCH
+------------------------------------
+
+Release 2.1 is release 1.2's block with spare cells in both levels, and
+ECO 2 made on them in metal only. ECO 2 adds one register, ``SCRATCH`` at
+offset 0x20 (siena-bcjr interface, section Registers, in the doubly
+patched copy): eight bits written through byte lane 0, reset to 0 by the
+fabric reset, read as ``{24'd0, scratch}``. It has no effect on the block
+and serves software as a scratch byte. Offsets 0x24 to 0x3F and every
+offset from 0x40 up still read 0 and ignore writes.
+
+For an integrator:
+
+- The pins, their order and places, the outline, the bumps and the
+  supply straps are those of release 1.2, and the abstracts of both levels
+  equal releases 1.2's and 1.1's (the own abstract checks with their moved
+  pin).
+- ``ahb_hrdata[7:0]`` now leave through an XOR gate beside their output
+  buffers, and the nine SCRATCH flops are on ``clk_fabric``. The AHB
+  budgets are unchanged.
+- Chain 162 of shift group A holds 209 flops (200 before): the nine
+  SCRATCH flops sit between ``u_regfile.data_lanes[0]`` and
+  ``u_regfile.format_error``. A tester's pattern for that chain is nine
+  bits longer, and the chain inverts once more.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare cluster holds two ``SDFHx1`` (the flow's scan cell), ``NAND2xp5``,
+``NOR2xp33``, two ``INVx1``, ``AO22x1``, ``XOR2xp5``, ``BUFx2`` and a
+``TIELOx1``, all RVT. Every input, a flop's clock, scan enable and scan
+input too, is on the cluster's tie net ``spare_cNN_tie``, and the outputs
+float. Six west clusters of the top also hold two ``HB1xp67`` each. The
+spares are named ``spare_cNN_ROLE``, and the committed tables list every
+one with its cell, place and region (``runs/spare_part.txt``,
+``runs/spare_top.txt``, written by ``make spare-tables`` with
+``flow/spare/table.tcl``; pictures ``runs/spare_part.png`` and
+``runs/spare_top.png`` by ``make spare-pictures``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells, area
+     - where
+   * - partition
+     - 14
+     - 140, 18.37 um2 (52.44% placed utilization with them)
+     - west edge, north-east corner and the two corners beside the SRAMs,
+       the only stretches clear of M1 and M2 wiring long enough for a flop
+   * - top
+     - 31
+     - 322, 41.38 um2 (1.48% of release 1.2's top cell area)
+     - 20 at the spine's west end, 7 along the spine, 4 in the port strip
+
+ECO 2 took nine spare flops and 61 spare gates of the 20 west clusters.
+What is left there for a later metal-only ECO is in the top's table less
+the cells that ``reports/eco2_rewire.rpt`` of ECO 2's build names.
+
+A later metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2's stage (``flow/eco2/rewire.tcl``, ``make eco2``) is the pattern: a
+script finds the nets it needs from the release's structure and stops if
+that structure is not there, takes each spare gate nearest to where it is
+needed, moves its inputs off the tie net, gives every output a net of its
+own, and removes the wires of every net whose pins changed. The routing
+session (``flow/spare/route.tcl``) routes only those nets. Every other net
+is held as a special net for the session, so the router can neither move
+it nor leave a short with it, and the keep stage writes the start's wire
+back and compares each one. Sign-off's ``[frozen]`` table then keeps
+``base_layers``, ports, pins, pin order and outline, with cells added,
+moved and removed at 0. A new flop that must scan joins a chain of its
+own shift group, and the chain report is rewritten with its new length,
+since the own shift check reads it. A path that needs hold delay takes it
+from the spare ``HB1xp67`` cells, since no cell can be added.
+
 Known limitations
 -----------------
 

@@ -324,3 +324,30 @@ them has run. Areas are die areas.
      - 0 (sign-off, six partitions)
      - 111,686
      - ``g1000-top-04.rst``
+   * - spare-route-01
+     - routing the spare partition's tie nets on the released wiring: DRT-1231 in each of four rounds with the wiring loaded; every other net held for the session, 0 markers in 7.9 min
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers (sign-off found 36 shorts, run spare-part-01)
+     - 14,027
+     - ``spare-route-01.rst``
+   * - spare-part-01
+     - first spare partition (14 clusters on the plan's grid, tie nets routed around obstructions): sign-off fails frozen, routing and LVS
+     - +45.3 (sign-off, SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 36 shorts at the spares
+     - 14,027
+     - ``spare-part-01.rst``
+   * - spare-part-02
+     - spare partition on stretches clear of M1 and M2 wiring, tie nets routed with the other nets held as special wires: SIGNOFF PASS (29 checks), 52.444% placed utilization with the spares, every other wire equal to release 1.1's
+     - +45.3 (sign-off, SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 14,027
+     - ``spare-part-02.rst``
