@@ -208,37 +208,57 @@ set select [gate inv $west select [list A $select_low]]
 set flag_next [gate ao22 $west flag_next [list A1 $select A2 $word_0x20 B1 $select_low B2 $flag]]
 set flag_d [gate nand $west flag_d [list A $reset_released B $flag_next]]
 
-# Read: data bit i gains scratch & data_scratch. The two never meet on one
-# cycle, because the flag comes with data_index 8, whose read data is 0, so
-# the merge is an XOR. It sits by the read data's first buffer at the west
-# edge, so that the register file's own gate keeps driving the long wire
-# there, as it did in release 1.2. The flag's inverse comes from two
-# inverters of four loads each.
+# Read: data bit i becomes old | (data_scratch & scratch), an OR as in the
+# RTL, made as NAND(~old, NAND(data_scratch, scratch)). The inverter and
+# the outer NAND sit by the read data's first buffer at the west edge, so
+# that the register file's own gate keeps driving the long wire there, as
+# it did in release 1.2, and the inner NAND by the SCRATCH flops. The flag
+# reaches the inner NANDs through two buffers of four loads each.
+set merge_points {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lassign [dict get $read_data $bit] old buffer_pin
+  dict set merge_points $bit [lmap coordinate [[$buffer_pin getInst] getLocation] {expr {double($coordinate) / $dbu}}]
+}
+set old_low {}
+set merged {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lassign [dict get $read_data $bit] old buffer_pin
+  set at [dict get $merge_points $bit]
+  dict set old_low $bit [gate inv $at read_low$bit [list A $old]]
+  dict set merged $bit [odb::dbNet_create $block eco2_read$bit]
+}
 for {set bit 0} {$bit < 8} {incr bit} {
   if {$bit % 4 == 0} {
-    set flag_low [gate inv $west data_scratch_low$bit [list A $flag]]
+    set flag_copy [gate buf $taps data_scratch_copy$bit [list A $flag]]
   }
-  set value [dict get $scratch $bit]
+  set shown_low [gate nand $taps shown_low$bit [list A $flag_copy B [dict get $scratch $bit]]]
   lassign [dict get $read_data $bit] old buffer_pin
-  set at [lmap coordinate [[$buffer_pin getInst] getLocation] {expr {double($coordinate) / $dbu}}]
-  set value_low [gate inv $taps scratch_low$bit [list A $value]]
-  set shown [gate nor $at shown$bit [list A $flag_low B $value_low]]
-  set merged [gate xor $at read$bit [list A $old B $shown]]
-  attach $buffer_pin $merged
+  set inst [take nand [dict get $merge_points $bit]]
+  attach [$inst findITerm A] [dict get $old_low $bit]
+  attach [$inst findITerm B] $shown_low
+  attach [$inst findITerm Y] [dict get $merged $bit]
+  incr gate_count
+  attach $buffer_pin [dict get $merged $bit]
 }
 
 # Write: write_byte0 & data_scratch, with the reset released
 set write_lane0 [gate nor $middle write_lane0 [list A $write_low B $lane0_low]]
 set write_low_net [gate nand $middle write_scratch_low [list A $write_lane0 B $flag]]
 set write_net [gate inv $middle write_scratch [list A $write_low_net]]
-set reset_held [gate inv $middle reset_held [list A $reset_released]]
-set load [gate nor $middle load [list A $reset_held B $write_low_net]]
-set keep [gate nor $middle keep [list A $reset_held B $write_net]]
+set reset_held [gate inv $taps reset_held [list A $reset_released]]
+set load [gate nor $taps load [list A $reset_held B $write_low_net]]
+set keep [gate nor $taps keep [list A $reset_held B $write_net]]
 
-# Bits: next = load ? ahb_hwdata : (keep ? scratch : 0)
+# Bits: next = load ? ahb_hwdata : (keep ? scratch : 0). Load and keep
+# reach the eight AO22 through two buffers each, since a NOR2xp33 driving
+# all eight gave 450 ps slews.
 for {set bit 0} {$bit < 8} {incr bit} {
   set value [dict get $scratch $bit]
-  set next [gate ao22 $taps next$bit [list A1 $load A2 [dict get $write_data $bit] B1 $keep B2 $value]]
+  if {$bit % 4 == 0} {
+    set load_copy [gate buf $taps load_copy$bit [list A $load]]
+    set keep_copy [gate buf $taps keep_copy$bit [list A $keep]]
+  }
+  set next [gate ao22 $taps next$bit [list A1 $load_copy A2 [dict get $write_data $bit] B1 $keep_copy B2 $value]]
   set d($bit) [gate inv $taps d$bit [list A $next]]
 }
 
