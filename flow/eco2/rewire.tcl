@@ -212,8 +212,10 @@ set flag_d [gate nand $west flag_d [list A $reset_released B $flag_next]]
 # RTL, made as NAND(~old, NAND(data_scratch, scratch)). The inverter and
 # the outer NAND sit by the read data's first buffer at the west edge, so
 # that the register file's own gate keeps driving the long wire there, as
-# it did in release 1.2, and the inner NAND by the SCRATCH flops. The flag
-# reaches the inner NANDs through two buffers of four loads each.
+# it did in release 1.2, and the inner NAND by the SCRATCH flops, with a
+# buffer for the wire to the west edge (a NAND2xp5 alone gave 348 ps slews
+# there). The flag reaches the inner NANDs through two buffers of four
+# loads each.
 set merge_points {}
 for {set bit 0} {$bit < 8} {incr bit} {
   lassign [dict get $read_data $bit] old buffer_pin
@@ -232,6 +234,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set flag_copy [gate buf $taps data_scratch_copy$bit [list A $flag]]
   }
   set shown_low [gate nand $taps shown_low$bit [list A $flag_copy B [dict get $scratch $bit]]]
+  set shown_low [gate buf $taps shown_copy$bit [list A $shown_low]]
   lassign [dict get $read_data $bit] old buffer_pin
   set inst [take nand [dict get $merge_points $bit]]
   attach [$inst findITerm A] [dict get $old_low $bit]

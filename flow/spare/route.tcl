@@ -242,6 +242,50 @@ foreach {- rule sources layer_box} [regexp -all -inline {violation type: ([^\n]*
     incr others
   }
 }
+# Held wires close to the new wires
+# The router does not hold every rule against special wires: sign-off found
+# a corner spacing of 0.1 um between a tie net and a held wire that the
+# router had passed (run spare-top-01). So when the first round leaves no
+# marker, a held net with a shape within 0.1 um of a new wire on the same
+# layer is left to the router in a second round, where it is an ordinary
+# net.
+set close_nets {}
+if {!$own && ![llength $free]} {
+  set gap [expr {round(0.1 * $dbu)}]
+  set new_boxes {}
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set boxes [via_boxes $shape]
+        } else {
+          set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+        foreach box $boxes {
+          lappend new_boxes [list [[lindex $box 0] getName] {*}[lrange $box 1 end]]
+        }
+      }
+    }
+  }
+  foreach owner $owners {
+    lassign $owner layer x0 y0 x1 y1 name
+    if {$name in $close_nets} continue
+    foreach box $new_boxes {
+      lassign $box new_layer nx0 ny0 nx1 ny1
+      if {$new_layer eq $layer && $x1 + $gap > $nx0 && $x0 - $gap < $nx1 && $y1 + $gap > $ny0 && $y0 - $gap < $ny1} {
+        lappend close_nets $name
+        break
+      }
+    }
+  }
+}
+set in_the_way [concat $in_the_way $close_nets]
+
 set handle [open $reports/spare_route.rpt w]
 puts $handle "nets to route [llength $nets]"
 puts $handle "nets held out of the router [llength $held]"
@@ -250,12 +294,12 @@ puts $handle "router markers on the routed nets and their cells $own"
 puts $handle "router markers elsewhere $others"
 close $handle
 puts [exec cat $reports/spare_route.rpt]
-if {$own && [llength $in_the_way]} {
+if {[llength $in_the_way] && ($own || [llength $close_nets])} {
   set handle [open $free_list a]
   puts $handle [join $in_the_way \n]
   close $handle
   close [open $out_dir/spare_route_again w]
-  puts "spare route: $own markers, [llength $in_the_way] nets in the way for another round: [join $in_the_way {, }]"
+  puts "spare route: $own markers, [llength $in_the_way] nets in the way or close for another round: [join $in_the_way {, }]"
 } else {
   if {$own} {
     error "the router left $own violations on the routed nets and their cells, see $drc_report"
