@@ -2,6 +2,9 @@
 """Compares the final files of two builds of the frozen design.
 
 Usage: compare_builds.py RELEASE_BUILD THIS_BUILD [--fault] [--eco1]
+       compare_builds.py --sizes RECORD THIS_BUILD [--fault] [--eco1]
+       compare_builds.py --digests DIGESTS THIS_BUILD [--fault] [--eco1]
+       compare_builds.py --write-digests DIGESTS THIS_BUILD [--eco1]
 
 Each level's synthesized netlist, final database, DEF, netlist, parasitics
 and GDS, and the partition's views, must be equal byte for byte, except for
@@ -10,7 +13,17 @@ library and structure dates (BGNLIB and BGNSTR). With --fault, one byte of
 the first compared file's copy is changed, and the comparison must find it.
 With --eco1, ECO 1's stage (release 1.2) is compared instead of the levels.
 A missing file fails.
+
+Where the release's build is no longer at hand, --sizes compares each
+file's size with the one that a committed compare record (lines "same
+LEVEL/NAME (N bytes)") gives for the release's copy. Equal sizes are
+evidence, not proof, of equal bytes. The SPEF's size is not compared,
+since the length of its date line varies, and is listed as such.
+--write-digests writes the SHA-256 of each file's content, dates aside,
+and --digests compares a build with such a list, byte for byte in effect.
 """
+import hashlib
+import re
 import struct
 import sys
 from pathlib import Path
@@ -55,6 +68,79 @@ def normal(name, data):
     return data
 
 
+def changed(data):
+    """The planted fault: one byte of the copy flipped."""
+    middle = len(data) // 2
+    return data[:middle] + bytes([data[middle] ^ 1]) + data[middle + 1:]
+
+
+def by_record(mode, record, this, files, fault):
+    """Sizes against a compare record, or digests against a digest list."""
+    if not record.is_file():
+        print(f"FAIL {record} is missing")
+        return 1
+    pattern = (r"^same (\S+) \((\d+) bytes\)$" if mode == "--sizes"
+               else r"^(\S+) ([0-9a-f]{64}) (\d+)$")
+    known = {}
+    for line in record.read_text().splitlines():
+        match = re.match(pattern, line)
+        if match:
+            known[match.group(1)] = match.group(2)
+    failures = compared = 0
+    total = sum(len(n) for n in files.values())
+    for level, names in files.items():
+        for name in names:
+            key, path = f"{level}/{name}", this / level / name
+            if key not in known:
+                print(f"FAIL {key}: not in {record}")
+                failures += 1
+                continue
+            if not path.is_file():
+                print(f"FAIL {key}: {path} is missing")
+                failures += 1
+                continue
+            data = path.read_bytes()
+            if fault and compared == 0:
+                data = data + b"\0" if mode == "--sizes" else changed(data)
+            if mode == "--sizes":
+                if name.endswith(".spef"):
+                    print(f"not compared {key}: the SPEF's date line varies in length")
+                    total -= 1
+                    continue
+                same = len(data) == int(known[key])
+                what = f"size {len(data)} bytes, the release's {known[key]}"
+            else:
+                same = hashlib.sha256(normal(name, data)).hexdigest() == known[key]
+                what = "digest"
+            compared += 1
+            if same:
+                print(f"same {key} ({what})")
+            else:
+                print(f"FAIL {key}: {what} differs")
+                failures += 1
+    if failures:
+        print(f"BUILD COMPARE FAIL: {failures} of {total} files")
+        return 1
+    print(f"BUILD COMPARE PASS: {compared} files equal to the record's by {mode[2:]}")
+    return 0
+
+
+def write_digests(out, this, files):
+    lines = []
+    for level, names in files.items():
+        for name in names:
+            path = this / level / name
+            if not path.is_file():
+                print(f"FAIL {level}/{name}: {path} is missing")
+                return 1
+            data = path.read_bytes()
+            lines.append(f"{level}/{name} {hashlib.sha256(normal(name, data)).hexdigest()} {len(data)}")
+    with open(out, "a") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"wrote {len(lines)} digests to {out}")
+    return 0
+
+
 def main():
     args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
     fault = "--fault" in sys.argv
@@ -62,6 +148,11 @@ def main():
     if len(args) != 2:
         print(__doc__)
         return 2
+    for mode in ("--sizes", "--digests"):
+        if mode in sys.argv:
+            return by_record(mode, Path(args[0]), Path(args[1]), files, fault)
+    if "--write-digests" in sys.argv:
+        return write_digests(Path(args[0]), Path(args[1]), files)
     release, this = Path(args[0]), Path(args[1])
     failures = 0
     compared = 0
@@ -76,8 +167,7 @@ def main():
                 continue
             data_b = b.read_bytes()
             if fault and compared == 0:
-                middle = len(data_b) // 2
-                data_b = data_b[:middle] + bytes([data_b[middle] ^ 1]) + data_b[middle + 1:]
+                data_b = changed(data_b)
             try:
                 same = normal(name, a.read_bytes()) == normal(name, data_b)
             except ValueError as error:

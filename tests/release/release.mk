@@ -24,3 +24,41 @@ check-release-build-eco1:
 	  echo "FAIL check-release-build-eco1: a changed byte was not found, see $(BUILD)/compare_eco1_fault.log"; exit 1; \
 	fi
 	@echo "check-release-build-eco1: planted fault found: $$(grep -m1 '^FAIL' $(BUILD)/compare_eco1_fault.log)"
+
+# Where the release's build is gone: each file's size against a committed
+# compare record of the release's copy, and the digests of this build for
+# later byte comparisons, for example
+#   make check-release-sizes RELEASE_RECORD=runs/frozen_build_compare_3.txt
+# Each fails on a planted fault (one byte added to a copy, one byte changed).
+RELEASE_RECORD ?= runs/frozen_build_compare_3.txt
+RELEASE_DIGESTS ?= runs/release_digests.txt
+
+.PHONY: check-release-sizes check-release-digests release-digests
+check-release-sizes:
+	$(PYTHON) tests/release/compare_builds.py --sizes $(RELEASE_RECORD) $(BUILD)
+	$(PYTHON) tests/release/compare_builds.py --sizes $(RELEASE_RECORD) $(BUILD) --eco1
+	@for level in "" --eco1; do \
+	  if $(PYTHON) tests/release/compare_builds.py --sizes $(RELEASE_RECORD) $(BUILD) --fault $$level > $(BUILD)/compare_sizes_fault.log 2>&1; then \
+	    echo "FAIL check-release-sizes: an added byte was not found ($$level), see $(BUILD)/compare_sizes_fault.log"; exit 1; \
+	  fi; \
+	  echo "check-release-sizes: planted fault found: $$(grep -m1 '^FAIL' $(BUILD)/compare_sizes_fault.log)"; \
+	done
+
+check-release-digests:
+	$(PYTHON) tests/release/compare_builds.py --digests $(RELEASE_DIGESTS) $(BUILD)
+	$(PYTHON) tests/release/compare_builds.py --digests $(RELEASE_DIGESTS) $(BUILD) --eco1
+	@for level in "" --eco1; do \
+	  if $(PYTHON) tests/release/compare_builds.py --digests $(RELEASE_DIGESTS) $(BUILD) --fault $$level > $(BUILD)/compare_digests_fault.log 2>&1; then \
+	    echo "FAIL check-release-digests: a changed byte was not found ($$level), see $(BUILD)/compare_digests_fault.log"; exit 1; \
+	  fi; \
+	  echo "check-release-digests: planted fault found: $$(grep -m1 '^FAIL' $(BUILD)/compare_digests_fault.log)"; \
+	done
+
+# Writes the digests of this build's released files (generated file; its
+# first lines say which build and commit)
+release-digests:
+	@echo "# Digests of the released files, dates aside (SHA-256, size), written by" > $(RELEASE_DIGESTS)
+	@echo "# tests/release/compare_builds.py --write-digests (make release-digests) from the" >> $(RELEASE_DIGESTS)
+	@echo "# build at commit $$(git rev-parse --short HEAD)$(if $(DIGESTS_RUN), in the run $(DIGESTS_RUN))" >> $(RELEASE_DIGESTS)
+	$(PYTHON) tests/release/compare_builds.py --write-digests $(RELEASE_DIGESTS) $(BUILD)
+	$(PYTHON) tests/release/compare_builds.py --write-digests $(RELEASE_DIGESTS) $(BUILD) --eco1
