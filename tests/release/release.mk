@@ -62,3 +62,17 @@ release-digests:
 	@echo "# build at commit $$(git rev-parse --short HEAD)$(if $(DIGESTS_RUN), in the run $(DIGESTS_RUN))" >> $(RELEASE_DIGESTS)
 	$(PYTHON) tests/release/compare_builds.py --write-digests $(RELEASE_DIGESTS) $(BUILD)
 	$(PYTHON) tests/release/compare_builds.py --write-digests $(RELEASE_DIGESTS) $(BUILD) --eco1
+
+# The released targets redo no stage: no committed input of any of their
+# stages changed since the last commit that built them (release 2.0's last
+# flow commit), by make's dry run; then the same with one input taken as
+# changed, which must fail.
+STAGE_BASE ?= 71f1858
+STAGE_TARGETS ?= top-final eco1 g1000-part-final g1000-top-final
+.PHONY: check-stage-inputs
+check-stage-inputs:
+	tests/release/stage_inputs.sh $(STAGE_BASE) $(STAGE_TARGETS)
+	@if tests/release/stage_inputs.sh $(STAGE_BASE) $(firstword $(STAGE_TARGETS)) --fault > /tmp/stage_inputs_fault.log 2>&1; then \
+	  echo "FAIL check-stage-inputs: a changed input was not found, see /tmp/stage_inputs_fault.log"; exit 1; \
+	fi
+	@echo "check-stage-inputs: planted fault found: $$(grep -m1 '^FAIL' /tmp/stage_inputs_fault.log)"
