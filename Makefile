@@ -31,7 +31,7 @@ include flow/scan.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include tests/ir/ir.mk tests/layout/layout.mk tests/flat/flat.mk
-include eco/eco.mk eco/eco2.mk flow/spare.mk tests/release/release.mk
+include eco/eco.mk flow/spare.mk eco/eco2.mk tests/release/release.mk
 include flow/grade.mk
 
 # Floorplan and scan targets of a placed level, and the same check on

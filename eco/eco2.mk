@@ -85,6 +85,27 @@ $(ECO2_OUT)/6_final.odb $(ECO2_OUT)/6_final.v $(ECO2_OUT)/6_final.gds $(ECO2_OUT
 	$(ECO2_ENV) FINAL_INPUT=5_3_keep $(OPENROAD) flow/scripts/final.tcl -log $(ECO2_OUT)/logs/6_final.log
 	$(PYTHON) flow/handoff/gds.py $(ECO2_OUT)/6_final.gds bcjr_top bcjr_part
 
+# ECO 2's timing sessions, one mode and corner each, in sign-off's read
+# order (run eco2-rc-01), on the spare base (start) and on ECO 2 (final)
+ECO2_MODES := func shift capture
+ECO2_TIMING_REPORTS = $(foreach label,start final,$(foreach mode,$(ECO2_MODES),$(foreach corner,SS FF,$(ECO2_OUT)/reports/$(label)/eco2_timing_$(mode)_$(corner).rpt)))
+.PHONY: eco2-timing
+eco2-timing: $(ECO2_TIMING_REPORTS)
+	cat $^ > $(ECO2_OUT)/reports/eco2_timing.rpt
+
+define eco2_timing
+$(ECO2_OUT)/reports/$(1)/eco2_timing_%_SS.rpt $(ECO2_OUT)/reports/$(1)/eco2_timing_%_FF.rpt &: $(2) $(ECO2_OUT)/5_1_patch.odb flow/eco2/timing.tcl
+	@mkdir -p $(ECO2_OUT)/reports/$(1) $(ECO2_OUT)/logs
+	for corner in SS FF; do \
+	  LEVEL_DIR=flow/eco1 OUT_DIR=$(ECO2_OUT) THREADS=$(THREADS) TMPDIR=/tmp BLOCK_VIEWS=$(ECO2_BLOCK_VIEWS) \
+	    SDC=constraints/bcjr_top/flow.sdc MODE=$$* CORNER=$$$$corner TIMING_DB=$(2) TIMING_SPEF=$(3) \
+	    REWIRE_REPORT=$(ECO2_OUT)/reports/eco2_rewire.rpt REPORTS_DIR=$(ECO2_OUT)/reports/$(1) \
+	    $(OPENROAD) flow/eco2/timing.tcl -log $(ECO2_OUT)/logs/timing_$(1)_$$*_$$$$corner.log || exit 1; \
+	done
+endef
+$(eval $(call eco2_timing,start,$(ECO2_START),$(ECO2_START_DIR)/6_final.spef))
+$(eval $(call eco2_timing,final,$(ECO2_OUT)/6_final.odb,$(ECO2_OUT)/6_final.spef))
+
 # sign-off of ECO 2 against the spare base, and the own checks that the
 # change reaches. ECO2_RECORD=--record or --release goes to the sign-off run.
 ECO2_PART_DIR = $(patsubst %/,%,$(dir $(ECO2_BLOCK_VIEWS)))
