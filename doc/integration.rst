@@ -639,9 +639,10 @@ For an integrator:
   supply straps are those of release 1.2, and the abstracts of both levels
   equal releases 1.2's and 1.1's (the own abstract checks with their moved
   pin).
-- ``ahb_hrdata[7:0]`` now leave through an XOR gate beside their output
-  buffers, and the nine SCRATCH flops are on ``clk_fabric``. The AHB
-  budgets are unchanged.
+- ``ahb_hrdata[7:0]`` now leave through a spare NAND2 near their output
+  buffers, which ORs SCRATCH's read term into the released read data, and
+  the nine SCRATCH flops are on ``clk_fabric``. The AHB budgets are
+  unchanged.
 - Chain 162 of shift group A holds 209 flops (200 before): the nine
   SCRATCH flops sit between ``u_regfile.data_lanes[0]`` and
   ``u_regfile.format_error``. A tester's pattern for that chain is nine
@@ -678,7 +679,7 @@ one with its cell, place and region (``runs/spare_part.txt``,
      - 322, 41.38 um2 (1.48% of release 1.2's top cell area)
      - 20 at the spine's west end, 7 along the spine, 4 in the port strip
 
-ECO 2 took nine spare flops and 61 spare gates of the 20 west clusters.
+ECO 2 took nine spare flops and 73 spare gates of the 20 west clusters.
 What is left there for a later metal-only ECO is in the top's table less
 the cells that ``reports/eco2_rewire.rpt`` of ECO 2's build names.
 
