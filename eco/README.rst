@@ -321,6 +321,26 @@ writing 000000a5 to 020 (size 2), expected 000000a5``. ``make ci-eco2``
 runs the ``eco2`` configuration's lock, design and bench checks on the
 copy.
 
-The physical stage on the spare base (nine spare flops and the spare
-gates rewired, chain 162 extended to 209 flops) is not written in this
-version, so ``signoff/eco2.toml`` has no database to judge yet.
+The physical stage (``make eco2``, ``flow/eco2/rewire.tcl``) works on
+the spare top's routed database. It finds the nets it needs from the
+release's structure (the tap registers' ``ahb_hwdata`` branch after its
+hold buffers, the address phase registers, the read data's buffers, and
+the leaf clock net and ``scan_en`` net of the register file flop nearest
+to each new flop, at most three new flops a leaf) and stops if one is
+missing. It takes nine spare flops and
+73 spare gates of the west clusters, each the nearest free one to where
+it is needed, moves their inputs off the tie nets and gives every output
+a net of its own: the address-phase flag for "offset exactly 0x20", the
+write enable and the eight SCRATCH flops with their load and keep terms,
+and the read merge, an OR of SCRATCH's term into ``ahb_hrdata[7:0]``
+built as a NAND of the inverted read data and a buffered NAND of the flag
+and the bit. The nine flops join chain 162 of shift group A in placement
+order, between ``u_regfile.data_lanes[0]`` and ``u_regfile.format_error``
+(209 flops), and the stage rewrites the chain report with that length.
+``reports/eco2_rewire.rpt`` lists every cell used and every net with new
+pins. The spare stage's routing session (``flow/spare/route.tcl``) then
+routes only those nets, with every other net held, and the keep stage
+writes the start's wire back on the rest. ``signoff/eco2.toml`` judges
+the result against the spare top, keeping ``base_layers``, ports, pins,
+pin order and outline, with cells added, moved and removed at 0 and the
+nets rerouted at most 160 (its derivation is in the configuration).
