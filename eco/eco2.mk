@@ -112,7 +112,7 @@ ECO2_PART_DIR = $(patsubst %/,%,$(dir $(ECO2_BLOCK_VIEWS)))
 ECO2_PART_REPORT ?= $(SPARE_PART_REPORT)
 ECO2_CHECKS := $(BUILD)/eco2_checks
 ECO2_RECORD ?=
-ECO2_OWN_CHECKS := eco2-check-flat eco2-check-scan eco2-check-chains check-eco2-scratch
+ECO2_OWN_CHECKS := eco2-check-flat eco2-check-scan eco2-check-chains eco2-check-layout check-eco2-scratch
 .PHONY: eco2-signoff $(ECO2_OWN_CHECKS) $(addprefix eco2-verdict-,signoff $(ECO2_OWN_CHECKS))
 
 eco2-signoff: eco2
@@ -134,6 +134,10 @@ eco2-check-flat:
 	  PART_NETLIST=$(ECO2_PART_DIR)/6_final.v PART_SPEF=$(ECO2_PART_DIR)/6_final.spef THREADS=$(THREADS) \
 	  SESSION_THREADS=$(FLAT_SESSION_THREADS) PART_VIEWS=$(ECO2_BLOCK_VIEWS) EXCERPT=$(ECO2_OUT)/reports/eco2_flat_timing.txt \
 	  tests/flat/run_flat.sh $(ECO2_CHECKS)/flat "func shift capture" "SS FF"
+
+# SLVT share, hold buffer area and utilization of ECO 2's top
+eco2-check-layout:
+	$(MAKE) --no-print-directory check-layout-top LAYOUT_ODB=$(ECO2_OUT)/6_final.odb LAYOUT_WORK=$(ECO2_CHECKS)/layout
 
 # shift through every chain, chain 162 with its 209 flops
 eco2-check-scan:
