@@ -351,3 +351,21 @@ them has run. Areas are die areas.
      - 0 (sign-off)
      - 14,027
      - ``spare-part-02.rst``
+   * - spare-top-01
+     - first spare top (31 clusters, 322 cells, 1.48% of the top's cell area): sign-off fails routing and DRC on one M3 corner spacing between a tie net and a held wire, 28 checks pass
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 1 corner spacing (M3.S.6)
+     - 111,686
+     - ``spare-top-01.rst``
+   * - eco2-01
+     - first two sign-off runs of ECO 2: equivalence fails on the XOR read merge, then slews of 450 ps and 348 ps on ECO 2's nets and six corner spacings against held wires
+     - met (sign-off, second run)
+     - 0
+     - met (sign-off, second run)
+     - 0
+     - 6 corner spacings (second run)
+     - 111,686
+     - ``eco2-01.rst``
