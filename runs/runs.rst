@@ -324,6 +324,15 @@ them has run. Areas are die areas.
      - 0 (sign-off, six partitions)
      - 111,686
      - ``g1000-top-04.rst``
+   * - eco2-rc-01
+     - the flow's timing sessions against sign-off on the grade's top: the parasitics agree on every net; the port budgets' reference register differs with the order of reads (12.3 ps in the swap stage) and with the partitions' registers in flat timing's mean (5.3 ps)
+     - +21.2 (sign-off's order); +8.9 (swap stage's order)
+     - 0
+     - not compared
+     - 0
+     - not run
+     - 111,686
+     - ``eco2-rc-01.rst``
    * - spare-route-01
      - routing the spare partition's tie nets on the released wiring: DRT-1231 in each of four rounds with the wiring loaded; every other net held for the session, 0 markers in 7.9 min
      - not timed
