@@ -148,3 +148,10 @@ eco2-check-scan:
 eco2-check-chains:
 	$(call chain_check,bcjr_part,$(ECO2_PART_DIR)/6_final.odb,$(ECO2_CHECKS)/chains_block,)
 	$(call chain_check,bcjr_top,$(ECO2_OUT)/6_final.odb,$(ECO2_CHECKS)/chains_top,cut:broken swap:ends+spread bypass:unchained plain_flop:unlisted mixed:mixed synchronizer_tail:synchronizer partition_clock:balance spare_clocked:spare,BLOCK_CHAINS=$(ECO2_CHECKS)/chains_block/chains.txt)
+
+# ECO 2's timing sessions against the sign-off run's, endpoint by endpoint
+# (a measurement; it fails only on a missing or unreadable file)
+ECO2_SIGNOFF_TIMING ?= $(BUILD)/signoff/eco2/timing
+.PHONY: eco2-timing-compare
+eco2-timing-compare: eco2-timing
+	$(PYTHON) tests/eco2/compare_timing.py $(ECO2_OUT)/reports/final $(ECO2_SIGNOFF_TIMING) | tee $(ECO2_OUT)/reports/eco2_timing_compare.txt
