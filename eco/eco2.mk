@@ -154,4 +154,4 @@ eco2-check-chains:
 ECO2_SIGNOFF_TIMING ?= $(BUILD)/signoff/eco2/timing
 .PHONY: eco2-timing-compare
 eco2-timing-compare: eco2-timing
-	$(PYTHON) tests/eco2/compare_timing.py $(ECO2_OUT)/reports/final $(ECO2_SIGNOFF_TIMING) | tee $(ECO2_OUT)/reports/eco2_timing_compare.txt
+	set -o pipefail; $(PYTHON) tests/eco2/compare_timing.py $(ECO2_OUT)/reports/final $(ECO2_SIGNOFF_TIMING) | tee $(ECO2_OUT)/reports/eco2_timing_compare.txt
