@@ -33,7 +33,7 @@ bcjr_part_spare,excepted_endpoints,0
 bcjr_part_spare,exceptions,6
 bcjr_part_spare,hold_slack_ns,0.003927
 bcjr_part_spare,period_ns,1.111
-bcjr_part_spare,power_mw,44.8511
+bcjr_part_spare,power_mw,44.851
 bcjr_part_spare,setup_slack_ns,0.045273
 bcjr_part_spare,synth_cells,40128
 bcjr_part_spare,timed_endpoints,33934
