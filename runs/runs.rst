@@ -378,3 +378,12 @@ them has run. Areas are die areas.
      - 6 corner spacings (second run)
      - 111,686
      - ``eco2-01.rst``
+   * - spare-part-03
+     - spare partition rebuilt on release 1.1's rebuild, with the held routing's second round (54 close nets left to the router): SIGNOFF PASS (29 checks), 43,699 other wires equal to release 1.1's, 6 copied back, 1 kept
+     - +45.3 (sign-off, SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 14,027
+     - ``spare-part-03.rst``
