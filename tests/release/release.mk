@@ -59,7 +59,7 @@ check-release-digests:
 release-digests:
 	@echo "# Digests of the released files, dates aside (SHA-256, size), written by" > $(RELEASE_DIGESTS)
 	@echo "# tests/release/compare_builds.py --write-digests (make release-digests) from the" >> $(RELEASE_DIGESTS)
-	@echo "# build at commit $$(git rev-parse --short HEAD)$(if $(DIGESTS_RUN), in the run $(DIGESTS_RUN))" >> $(RELEASE_DIGESTS)
+	@echo "# build, written at commit $$(git rev-parse --short HEAD)$(if $(DIGESTS_RUN), in the run $(DIGESTS_RUN))" >> $(RELEASE_DIGESTS)
 	$(PYTHON) tests/release/compare_builds.py --write-digests $(RELEASE_DIGESTS) $(BUILD)
 	$(PYTHON) tests/release/compare_builds.py --write-digests $(RELEASE_DIGESTS) $(BUILD) --eco1
 
