@@ -57,6 +57,11 @@ endef
 $(eval $(call spare_level,part,PART,bcjr_part,flow/bcjr_part/settings.tcl flow/scripts/platform.tcl flow/scripts/session.tcl,$(PART_SDC_ALL),))
 $(eval $(call spare_level,top,TOP,bcjr_top,flow/eco1/settings.tcl flow/bcjr_top/settings.tcl flow/scripts/platform.tcl flow/scripts/session.tcl,$(TOP_SDC_ALL) $(SPARE_PART_OUT)/views/bcjr_part.gds,$(PYTHON) flow/handoff/gds.py $(SPARE_TOP_OUT)/6_final.gds bcjr_top bcjr_part))
 
+# The top's final stage copies the start's chain report, which ECO 1's
+# build writes by a rule of its own (eco/eco.mk).
+$(SPARE_TOP_OUT)/6_final.odb $(SPARE_TOP_OUT)/6_final.v $(SPARE_TOP_OUT)/6_final.gds $(SPARE_TOP_OUT)/6_final.spef: \
+  | $(dir $(SPARE_TOP_START))reports/scan_chains.rpt
+
 # The top merges the spare partition's GDS in its final stage.
 $(SPARE_STAMPS)/top_final.sha: $(SPARE_PART_OUT)/views/final.done
 
