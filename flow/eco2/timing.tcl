@@ -18,6 +18,7 @@ if {[info exists ::env(REPORTS_DIR)]} {
 set mode $::env(MODE)
 set corner $::env(CORNER)
 read_db $::env(TIMING_DB)
+set block [ord::get_db_block]
 read_liberty_views $corner
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
@@ -86,13 +87,18 @@ foreach {label selection} $rows {
 
 # The fabric clock at the new flops and at every register on their leaf nets
 puts $handle "clock arrival (ps, rise, late and early) at the new flops and on their leaf nets"
-set block [ord::get_db_block]
 set leaf_nets {}
 foreach entry $flops {
   lassign $entry role inst clock_net
   set pin [get_pins $inst/CLK]
-  puts $handle [format "  %-14s %-18s %9s %9s  %s" $role $inst [ps [get_property $pin arrival_max_rise]] \
-    [ps [get_property $pin arrival_min_rise]] $clock_net]
+  set on_net [[[$block findInst $inst] findITerm CLK] getNet]
+  if {$on_net eq "NULL" || [$on_net getName] ne $clock_net} {
+    # on the spare base the flop's clock is still tied
+    puts $handle [format "  %-14s %-18s %9s %9s  %s" $role $inst - - "tied, not on $clock_net"]
+  } else {
+    puts $handle [format "  %-14s %-18s %9s %9s  %s" $role $inst [ps [get_property $pin arrival_max_rise]] \
+      [ps [get_property $pin arrival_min_rise]] $clock_net]
+  }
   if {$clock_net ni $leaf_nets} {
     lappend leaf_nets $clock_net
   }
