@@ -45,8 +45,8 @@ figure = "cells_removed"
 max = 0
 
 # Nets rerouted
-# The stage's gate plan takes 73 spare gates and nine spare flops, each with
-# a new output net: 82. Nets of the base that gain or lose a pin: the
+# The stage's gate plan takes 77 spare gates and nine spare flops, each with
+# a new output net: 86. Nets of the base that gain or lose a pin: the
 # write strobe's and lane 0's flop outputs (2), four leaf clock nets and two
 # scan enable nets of the register file (6), ECO 1's six port nets of
 # ahb_haddr[11:6], four address nets after their hold buffers and the
@@ -54,11 +54,11 @@ max = 0
 # buffers of the taps' branch, the eight read data nets that now feed the
 # merge gates, the chain link that the nine flops are spliced into (1) and
 # the tie nets of the west clusters whose cells are taken (at most 20): at
-# most 57, so at most 139 in all (reports/eco2_rewire.rpt lists them).
+# most 57, so at most 143 in all (reports/eco2_rewire.rpt lists them).
 # Every other net is held out of the router, except a net that a routing
 # round finds in the way or within 0.1 um of an ECO wire, and the keep
 # stage writes the start's wire back on it unless it lies within 2 um of an
-# ECO wire. The bound allows 21 such nets.
+# ECO wire. The bound allows 17 such nets.
 [[goal]]
 figure = "nets_rerouted"
 max = 160

@@ -265,6 +265,32 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set d($bit) [gate inv $taps d$bit [list A $next]]
 }
 
+# Load and keep drive their two buffers through two inverters each
+# Their NOR2xp33 gates sit by the taps, but the buffers nearest the taps go
+# to the read merge first, so the load and keep buffers lie 20 to 40 um
+# west: sign-off read 496 ps slews on keep's wire and 305 ps on load's (run
+# eco2-02). Two free inverters nearest each NOR take that wire. They are
+# taken after every other gate, so that no other gate changes place.
+proc drive_far {net name} {
+  global dbu
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set low [gate inv $point ${name}_low [list A $net]]
+  set drive [gate inv $point ${name}_drive [list A $low]]
+  foreach iterm $loads {
+    attach $iterm $drive
+  }
+}
+drive_far $load load
+drive_far $keep keep
+
 # flops
 # The nine flops take the spare flops nearest the taps, each clocked from
 # the leaf clock net of the register file flop nearest to it and on that
