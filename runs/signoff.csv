@@ -67,6 +67,20 @@ bcjr_top_1000,steps_per_us,5997
 bcjr_top_1000,synth_cells,11961
 bcjr_top_1000,timed_endpoints,20733
 bcjr_top_1000,wire_length_um,325122
+bcjr_top_spare,bench_steps_per_kcycle,5997
+bcjr_top_spare,cell_area_um2,2833.52
+bcjr_top_spare,core_area_um2,108525
+bcjr_top_spare,die_area_um2,111686
+bcjr_top_spare,excepted_endpoints,2968
+bcjr_top_spare,exceptions,26
+bcjr_top_spare,hold_slack_ns,0.006944
+bcjr_top_spare,max_delays_ns,1
+bcjr_top_spare,period_ns,1.111
+bcjr_top_spare,power_mw,278.569
+bcjr_top_spare,setup_slack_ns,0.029281
+bcjr_top_spare,synth_cells,11961
+bcjr_top_spare,timed_endpoints,20733
+bcjr_top_spare,wire_length_um,323761
 eco1,bench_steps_per_kcycle,5997
 eco1,cell_area_um2,2792.14
 eco1,core_area_um2,108525
