@@ -387,3 +387,21 @@ them has run. Areas are die areas.
      - 0 (sign-off)
      - 14,027
      - ``spare-part-03.rst``
+   * - spare-top-02
+     - spare top on the spare partition of spare-part-03, with the held routing's second round (38 close nets): SIGNOFF PASS (30 checks, DRC over the six partitions), 18,420 other wires equal to release 1.2's, abstract equal to release 1.2's
+     - +29.3 (sign-off, SS)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 111,686
+     - ``spare-top-02.rst``
+   * - eco2-02
+     - ECO 2 with the buffered read merge (73 gates): electrical fails on keep's wire (496 ps slews at two buffers 20 and 40 um from its NOR2xp33), every other ended check passes
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - not judged (stopped before drc ended)
+     - 111,686
+     - ``eco2-02.rst``

@@ -14,10 +14,14 @@ for held nets close to a new wire (commit 17f7c99).
 
 ::
 
-@@VERDICT@@
+    SIGNOFF PASS bcjr_top_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  frozen       7 of 7 items passed, 127 s
+            note: clock_tree: frozen.except allows 62 changes
+    PASS  routing      6 of 6 items passed, 1136 s
+    PASS  drc          3 of 3 items passed, 3608 s
 
 The corner spacing of run spare-top-01 at (47.80, 117.10) um is gone:
-``routing`` passes its 6 items and ``drc`` @@DRC@@.
+``routing`` passes its 6 items and ``drc`` its 3, over the top with the six spare partitions merged.
 
 Routing of the tie nets
 -----------------------
@@ -58,7 +62,14 @@ Figures
    * - where (``flow/spare/bcjr_top_regions.txt``)
      - spine's west end 212 cells (20 clusters and the 12 ``HB1xp67``),
        spine 70 (7), port strip 40 (4)
-@@FIGURES@@
+   * - setup, hold (sign-off, every mode and corner)
+     - +29.3 ps (SS), +6.9 ps (FF); release 1.2 +29.5 ps and +6.9 ps
+   * - clock pin slew at TT (sign-off)
+     - 51.8 ps
+   * - power and drop at the workload (sign-off)
+     - 278.57 mW, 0.559%
+   * - wire length (sign-off)
+     - 323,761 um
    * - SLVT share, hold buffers (``spare-check-layout-top``)
      - 0.72% of cells (129 of 17,839), 4.74% of cell area (1,843 cells,
        134.2 um2)
@@ -81,4 +92,6 @@ Run times
 ---------
 
 Insertion 5 min, first routing round 18 min, second round 6 min, keep
-0.3 min, final stage 4 min: 33 min for ``make spare-top``. @@TIMES@@
+0.3 min, final stage 4 min: 33 min for ``make spare-top``. Sign-off took 60 min
+(3,613 s, most of it ``drc`` beside ECO 2's runs), the own checks 9 min
+beside it.
