@@ -679,7 +679,7 @@ one with its cell, place and region (``runs/spare_part.txt``,
      - 322, 41.38 um2 (1.48% of release 1.2's top cell area)
      - 20 at the spine's west end, 7 along the spine, 4 in the port strip
 
-ECO 2 took nine spare flops and 73 spare gates of the 20 west clusters.
+ECO 2 took nine spare flops and 77 spare gates of the 20 west clusters.
 What is left there for a later metal-only ECO is in the top's table less
 the cells that ``reports/eco2_rewire.rpt`` of ECO 2's build names.
 

@@ -328,11 +328,12 @@ hold buffers, the address phase registers, the read data's buffers, and
 the leaf clock net and ``scan_en`` net of the register file flop nearest
 to each new flop, at most three new flops a leaf) and stops if one is
 missing. It takes nine spare flops and
-73 spare gates of the west clusters, each the nearest free one to where
+77 spare gates of the west clusters, each the nearest free one to where
 it is needed, moves their inputs off the tie nets and gives every output
 a net of its own: the address-phase flag for "offset exactly 0x20", the
-write enable and the eight SCRATCH flops with their load and keep terms,
-and the read merge, an OR of SCRATCH's term into ``ahb_hrdata[7:0]``
+write enable and the eight SCRATCH flops with their load and keep terms
+(each through two buffers, which two inverters by its NOR drive), and
+the read merge, an OR of SCRATCH's term into ``ahb_hrdata[7:0]``
 built as a NAND of the inverted read data and a buffered NAND of the flag
 and the bit. The nine flops join chain 162 of shift group A in placement
 order, between ``u_regfile.data_lanes[0]`` and ``u_regfile.format_error``

@@ -11,7 +11,7 @@ plan, section Spare cells and a metal-only ECO):
   (322 cells) on the spare partition, judged by
   ``signoff/bcjr_top_spare.toml``.
 - ``eco2``: ``SCRATCH`` at offset 0x20 (``eco/eco2.patch`` on ECO 1's
-  patch) made on the spare top by rewiring nine spare flops and 73 spare
+  patch) made on the spare top by rewiring nine spare flops and 77 spare
   gates, judged by ``signoff/eco2.toml`` against the spare top with
   ``base_layers`` frozen.
 
