@@ -147,7 +147,7 @@ eco2-check-scan:
 # chains traced, the nine flops on chain 162 and the other spares tied
 eco2-check-chains:
 	$(call chain_check,bcjr_part,$(ECO2_PART_DIR)/6_final.odb,$(ECO2_CHECKS)/chains_block,)
-	$(call chain_check,bcjr_top,$(ECO2_OUT)/6_final.odb,$(ECO2_CHECKS)/chains_top,cut:broken swap:ends+spread bypass:unchained plain_flop:unlisted mixed:mixed synchronizer_tail:synchronizer partition_clock:balance spare_clocked:spare,BLOCK_CHAINS=$(ECO2_CHECKS)/chains_block/chains.txt)
+	$(call chain_check,bcjr_top,$(ECO2_OUT)/6_final.odb,$(ECO2_CHECKS)/chains_top,cut:broken swap:ends+spread bypass:unchained plain_flop:unlisted mixed:mixed synchronizer_tail:synchronizer partition_clock:balance spare_clocked:spare eco_flop:spare,BLOCK_CHAINS=$(ECO2_CHECKS)/chains_block/chains.txt)
 
 # ECO 2's timing sessions against the sign-off run's, endpoint by endpoint
 # (a measurement; it fails only on a missing or unreadable file)

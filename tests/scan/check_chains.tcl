@@ -263,10 +263,38 @@ if {[info exists ::env(FAULT)]} {
       reconnect $second $first_net
     }
     bypass {
-      # One flop leaves its chain, which closes behind it.
+      # One functional flop leaves its chain, which closes behind it: the
+      # eleventh, or the first after it that is not a spare (on ECO 2's
+      # top the eleventh of chain 162 is a SCRATCH flop, see eco_flop).
       set flops [chain_flops [lindex $chains 0]]
-      reconnect [[lindex $flops 11] findITerm SI] [[[lindex $flops 9] findITerm QN] getNet]
-      reconnect [[lindex $flops 10] findITerm SI] [tie_low]
+      set index 10
+      while {[is_spare [lindex $flops $index]]} {
+        incr index
+      }
+      reconnect [[lindex $flops [expr {$index + 1}]] findITerm SI] [[[lindex $flops [expr {$index - 1}]] findITerm QN] getNet]
+      reconnect [[lindex $flops $index] findITerm SI] [tie_low]
+    }
+    eco_flop {
+      # A spare flop that an ECO wired into a chain leaves it again, with
+      # its clock and data still on the logic.
+      set flop NULL
+      foreach port $chains {
+        set flops [chain_flops $port]
+        for {set index 1} {$index < [llength $flops] - 1} {incr index} {
+          if {[is_spare [lindex $flops $index]]} {
+            set flop [lindex $flops $index]
+            break
+          }
+        }
+        if {$flop ne "NULL"} break
+      }
+      if {$flop eq "NULL"} {
+        puts "CHAIN CHECK ERROR: the fault eco_flop needs a spare flop on a chain, and $::env(ODB) has none"
+        exit 1
+      }
+      reconnect [[lindex $flops [expr {$index + 1}]] findITerm SI] [[[lindex $flops [expr {$index - 1}]] findITerm QN] getNet]
+      reconnect [$flop findITerm SI] [tie_low]
+      puts "[$flop getName] taken off its chain"
     }
     long {
       # Four chains run as one, each inner tail port tied low.
