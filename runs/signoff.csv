@@ -95,3 +95,17 @@ eco1,setup_slack_ns,0.029451
 eco1,synth_cells,11961
 eco1,timed_endpoints,20733
 eco1,wire_length_um,323550
+eco2,bench_steps_per_kcycle,5997
+eco2,cell_area_um2,2833.52
+eco2,core_area_um2,108525
+eco2,die_area_um2,111686
+eco2,excepted_endpoints,3004
+eco2,exceptions,26
+eco2,hold_slack_ns,0.00697
+eco2,max_delays_ns,1
+eco2,period_ns,1.111
+eco2,power_mw,278.579
+eco2,setup_slack_ns,0.029274
+eco2,synth_cells,12005
+eco2,timed_endpoints,20787
+eco2,wire_length_um,326051
