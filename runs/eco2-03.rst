@@ -1,0 +1,73 @@
+Run eco2-03: ECO 2 in metal only on the spare base, signed off
+=============================================================
+
+ECO 2 at commit a6f7187 (``flow/eco2/rewire.tcl`` with load and keep
+driven through two inverters each) on the spare top of run spare-top-02,
+in the fresh release clone of runs spare-part-03 and spare-top-02: ``make
+eco2`` (8 threads). Sign-off ran twice on the result. A ``--record`` run
+of the checks that give the record's figures (``--only
+bench,size,placement,routing,power,slack,constrained,exceptions``) wrote
+ECO 2's rows in ``runs/signoff.csv``, committed at bf27eec, and the full
+``--release`` run then ran every check from that clean checkout. The own
+checks ran as ``make eco2-verdict-NAME THREADS=4`` beside them.
+
+::
+
+@@VERDICT@@
+
+The stage
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - spare cells used
+     - 77 gates and 9 flops of the 20 west clusters; cells added, moved,
+       removed 0 (``reports/eco2_rewire.rpt``)
+   * - nets with new pins
+     - 143 (at most 143 by the configuration's derivation)
+   * - chain 162 of shift group A
+     - 209 flops, the nine between ``u_regfile.data_lanes[0]`` and
+       ``u_regfile.format_error``, 48.2 um of chain wire added
+   * - routing
+     - first round: 143 nets with 18,426 held, no marker; second round:
+       639 held nets within 0.1 um of a new wire left to the router, no
+       marker on the ECO's nets, 17 among the others
+   * - keep stage
+     - of 18,401 other routed nets, 18,384 equal to the spare top's, 17
+       written back to the start's wire, none kept new
+   * - slews on load's and keep's wires (timing session, SS)
+     - 112 ps and 120 ps at their buffers (eco2-02: 305 ps and 496 ps);
+       the worst on any spare pin 256 ps
+@@FIGURES@@
+
+The 17 router markers of the second round lay between held nets that
+the round had freed and on the register file's clock root, and the keep
+stage wrote the start's wire back on every net that the router had
+rewritten, so none of them is in the final database; sign-off's
+``routing`` and ``drc`` judge the result.
+
+Timing sessions against sign-off
+--------------------------------
+
+``make eco2-timing`` times the spare top and ECO 2 in one session a mode
+and corner, reading the final stage's parasitics before and after the
+constraints, as sign-off reads its own (run eco2-rc-01).
+``tests/eco2/compare_timing.py`` then compares every endpoint with the
+``--record`` run's ``timing/MODE/CORNER/sta.tsv``
+(``runs/eco2_timing_compare.txt``):
+
+@@COMPARE@@
+
+Own checks
+----------
+
+@@OWN@@
+
+Run times
+---------
+
+``make eco2`` 24 min: rewire 1 min, routing rounds 9 and 8 min, keep
+0.3 min, final stage 5 min. @@TIMES@@
