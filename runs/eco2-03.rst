@@ -41,7 +41,8 @@ The stage
    * - slews on load's and keep's wires (timing session, SS)
      - 112 ps and 120 ps at their buffers (eco2-02: 305 ps and 496 ps);
        the worst on any spare pin 256 ps
-@@FIGURES@@
+   * - SLVT share, hold buffers (``eco2-check-layout``)
+     - 0.72% of cells, 4.74% of cell area, as the spare top
 
 The 17 router markers of the second round lay between held nets that
 the round had freed and on the register file's clock root, and the keep
@@ -59,7 +60,82 @@ constraints, as sign-off reads its own (run eco2-rc-01).
 ``--record`` run's ``timing/MODE/CORNER/sta.tsv``
 (``runs/eco2_timing_compare.txt``):
 
-@@COMPARE@@
+Every endpoint of every mode at SS and FF reads sign-off's slack to the
+0.05 ps that rounding to a tenth leaves; no endpoint differs by more than
+0.1 ps. The two extractions are the same (run eco2-rc-01), and with the
+reads in sign-off's order the port budgets count from the same register.
+
+Worst slack in ps, before (spare top) and after (ECO 2), by the timing
+sessions (``runs/eco2_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - func SS setup
+     - func FF hold
+     - shift SS setup
+     - shift FF hold
+   * - every endpoint, spare top
+     - +29.3
+     - +6.9
+     - +344.6
+     - +8.6
+   * - every endpoint, ECO 2
+     - +29.3
+     - +7.0
+     - +201.7
+     - +8.5
+   * - into the nine flops
+     - +262.0
+     - +52.2
+     - +201.7
+     - +52.2
+   * - from the nine flops
+     - +319.3
+     - +21.6
+     - +2,277.2
+     - +21.6
+   * - into ``ahb_hrdata[7:0]``, spare top
+     - +271.0
+     - +99.5
+     - +2,229.1
+     - +100.3
+   * - into ``ahb_hrdata[7:0]``, ECO 2
+     - +130.9
+     - +141.5
+     - +2,088.8
+     - +142.4
+
+The worst paths of the mode are those of the spare top, but in shift at
+SS, where the new flops' scan input now is the worst at +201.7 ps.
+
+The fabric clock at the new flops (func, SS, late arrival): each of the
+four leaf nets of the register file's tree that they joined, at most
+three new flops a leaf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf net
+     - registers before, after
+     - spread before, after (ps)
+   * - ``clknet_4_12__leaf_clk_regfile``
+     - 6, 9
+     - 3.4, 9.7
+   * - ``clknet_4_1__leaf_clk_regfile``
+     - 5, 8
+     - 6.2, 4.4
+   * - ``clknet_4_3__leaf_clk_regfile``
+     - 7, 9
+     - 0.3, 1.2
+   * - ``clknet_4_2__leaf_clk_regfile``
+     - 6, 7
+     - 0.6, 1.0
+
+The leaf nets' late arrival rose by up to 9.2 ps (165.5 to 174.7 ps on
+``clknet_4_12``), and the worst hold of the mode at FF is +7.0 ps, against
++6.9 ps on the spare top.
 
 Own checks
 ----------
