@@ -22,7 +22,49 @@ The modules stay ``bcjr_part`` and ``bcjr_top``. @@VERDICTS@@
 Commits and commands
 --------------------
 
-@@COMMANDS@@
+Every database of the release was built in one fresh clone on a new
+machine, with ``build/`` an empty folder, and brought forward by
+fast-forward pulls of the project's later commits. Each ``make`` redid
+only the stages whose inputs' content had changed. Releases 1.1 and 1.2,
+the start of both spare levels, were built first, since their earlier
+builds were lost with their machine:
+
+.. code-block:: sh
+
+   make -j2 top-final THREADS=8 && make eco1 THREADS=8       # 17f7c99, run frozen-04
+   make spare-part THREADS=8                                  # ecf0a45, run spare-part-03
+   make -j2 spare-part-signoff SPARE_RECORD=--record \
+     SIGNOFF_CORES=5 THREADS=4                                # ecf0a45
+   signoff run signoff/bcjr_part_spare.toml --release -D spare=build/bcjr_part_spare \
+     -D start=build/bcjr_part -j 5 --out build/signoff/release_part_spare   # 5099fda
+   make spare-top THREADS=8                                   # 5099fda, run spare-top-02
+   make -j2 spare-top-signoff SPARE_RECORD=--record \
+     SIGNOFF_CORES=5 THREADS=4                                # a69c20f
+   signoff run signoff/bcjr_top_spare.toml --release -D spare=build/bcjr_top_spare \
+     -D start=build/eco1 -D function=build/eco1 -D views=build/bcjr_part_spare/views \
+     -D part_report=build/signoff/release_part_spare/report.json \
+     -j 5 --out build/signoff/release_top_spare               # d5e2ddf
+   make eco2 THREADS=8                                        # a6f7187, run eco2-03
+   signoff run signoff/eco2.toml --record \
+     --only bench,size,placement,routing,power,slack,constrained,exceptions \
+     -D eco=build/eco2 -D start=build/bcjr_top_spare -D views=build/bcjr_part_spare/views \
+     -D part_report=build/signoff/release_part_spare/report.json \
+     -j 5 --out build/signoff/eco2_rows                       # a6f7187
+   signoff run signoff/eco2.toml --release -D eco=build/eco2 -D start=build/bcjr_top_spare \
+     -D views=build/bcjr_part_spare/views -D part_report=build/signoff/release_part_spare/report.json \
+     -j 5 --out build/signoff/release_eco2                    # bf27eec
+   make -k -j2 eco2-verdict-eco2-check-flat eco2-verdict-eco2-check-scan \
+     eco2-verdict-eco2-check-chains eco2-verdict-eco2-check-layout \
+     eco2-verdict-check-eco2-scratch THREADS=4                # a6f7187; chains again at 4c1f231
+   make eco2-timing-compare ECO2_SIGNOFF_TIMING=build/signoff/eco2_rows/timing   # bf27eec
+
+5099fda, d5e2ddf and bf27eec commit the rows that the ``--record`` runs
+wrote, so each ``--release`` run compared them from a clean checkout. The
+commits between change no stage input of the level that each run judged:
+the spare levels' stage scripts and sign-off configurations were the same
+from ecf0a45 to d5e2ddf, and ECO 2's from a6f7187 to bf27eec.
+ECO 2 has no full ``--record`` run: its rows came from a run of the eight
+checks that give them, and its full sign-off is the ``--release`` run.
 
 Results
 -------
@@ -32,7 +74,25 @@ Results
 The released builds
 -------------------
 
-@@FROZEN@@
+The rebuild of releases 1.1 and 1.2 (run frozen-04) gave files equal in
+size to those of releases 1.1 and 1.2: 21 files of the 24 that
+``check-release-build`` and ``check-release-build-eco1`` compare, the
+three SPEF files aside, whose date line varies in length
+(``make check-release-sizes``, ``runs/frozen_build_compare_4.txt``; a
+planted added byte was found). The release's own builds were lost with
+their machine, so the files could not be compared byte for byte; their
+digests, dates aside, are now committed (``runs/release_digests.txt``,
+``make check-release-digests``) for later rebuilds. The spare partition's
+abstract equals release 1.1's table and the spare top's release 1.2's,
+and the spare stage placed every spare where run spare-part-02 had, on
+the earlier machine's build.
+
+No stage input of the released targets (``make top-final``, ``make
+eco1``, ``make g1000-part-final``, ``make g1000-top-final``) changed
+since release 2.0's last flow commit, 71f1858 (``make
+check-stage-inputs``, by make's dry run, with its planted changed input
+found), so those targets redo no stage on a build of that commit. The
+grade was not rebuilt on this machine.
 
 Run times
 ---------

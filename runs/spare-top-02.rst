@@ -5,7 +5,7 @@ Release 1.2's routed top with its 31 spare clusters on the spare
 partition of run spare-part-03, in the fresh release clone of that run:
 release 1.2 rebuilt there (``make eco1`` on the rebuilt release 1.1, its
 files equal in size to the release's, ``runs/frozen_build_compare_4.txt``),
-then ``make spare-top`` at commit ecf0a45 (8 threads), and ``make -j2
+then ``make spare-top`` at commit 5099fda (8 threads), and ``make -j2
 spare-top-signoff SPARE_RECORD=--record SIGNOFF_CORES=5 THREADS=4`` at
 commit a69c20f, with the partition's release run
 (``build/signoff/release_part_spare``) for the levels check. The stage's
