@@ -247,7 +247,9 @@ scripts and sign-off checks.
        lists them first. A spare flop on no chain whose clock, data, scan
        enable or scan input is not tied still fails.
      - own chain check on both spare levels, with the planted faults
-       ``bypass`` (a functional flop off its chain) and ``spare_clocked``
+       ``bypass`` (a functional flop off its chain) and ``spare_clocked``;
+       on ECO 2's top also ``eco_flop`` (a SCRATCH flop taken off chain
+       162), which fails as a spare that is not tied (run eco2-03)
    * - M5
      - Release 1.1's partition places at 52.30%, so 26 um2 of spares would
        take it over 52.5%.
