@@ -298,7 +298,11 @@ database:
   flop on a chain counts as a member. Both levels run the planted faults of
   ``make signoff`` (``bypass`` takes a functional flop off its chain) and
   ``spare_clocked``, which puts one tied spare flop's clock on a clock net.
-  A level with no tied spare flop stops that fault with an error.
+  A level with no tied spare flop stops that fault with an error. On
+  ECO 2's top, ``bypass`` skips the SCRATCH flops, which are spares by
+  name, and takes the first functional flop from the eleventh of the
+  first chain on; ``eco_flop`` takes a SCRATCH flop off chain 162, and
+  the check must fail it as a spare that is not tied.
 - The layout check and the shift simulation through every chain, as in
   ``make signoff``.
 - The partition's abstract against ``tests/views/bcjr_part_abstract.txt``,
