@@ -71,6 +71,13 @@ Results
 
 @@RESULTS@@
 
+The run records give the figures: ``runs/spare-part-03.rst``,
+``runs/spare-top-02.rst`` and ``runs/eco2-03.rst``, with the runs
+before them: ``runs/spare-part-01.rst`` (failed) and
+``runs/spare-part-02.rst`` (signed off) on the earlier machine, and the
+failed ``runs/spare-top-01.rst``, ``runs/eco2-01.rst`` and
+``runs/eco2-02.rst``.
+
 The released builds
 -------------------
 
@@ -97,4 +104,11 @@ grade was not rebuilt on this machine.
 Run times
 ---------
 
-@@TIMES@@
+Eight threads a stage. Releases 1.1 and 1.2 rebuilt: 175 min for
+``make -j2 top-final``, beside a run of continuous integration and the
+spare partition's stage and sign-off, and 36 min for ``make eco1``. ``make spare-part`` 20 min, ``make spare-top`` 33 min,
+``make eco2`` 24 min. Sign-off at ``-j 5``: the spare partition 18 min
+(``--release`` 20 min), the spare top 60 min (``--release``
+@@TOPRELTIME@@), ECO 2's ``--record`` run of eight checks 13 min and its
+``--release`` run @@ECO2RELTIME@@, most of each top run in ``drc``, with
+two or three sign-off runs and the own checks side by side.
