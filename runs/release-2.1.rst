@@ -109,6 +109,6 @@ Eight threads a stage. Releases 1.1 and 1.2 rebuilt: 175 min for
 spare partition's stage and sign-off, and 36 min for ``make eco1``. ``make spare-part`` 20 min, ``make spare-top`` 33 min,
 ``make eco2`` 24 min. Sign-off at ``-j 5``: the spare partition 18 min
 (``--release`` 20 min), the spare top 60 min (``--release``
-@@TOPRELTIME@@), ECO 2's ``--record`` run of eight checks 13 min and its
+73 min), ECO 2's ``--record`` run of eight checks 13 min and its
 ``--release`` run @@ECO2RELTIME@@, most of each top run in ``drc``, with
 two or three sign-off runs and the own checks side by side.
