@@ -208,14 +208,90 @@ if {[llength $sdc_messages]} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
 
-if {![check_setup -verbose -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks > $reports/check_setup.rpt]} {
-  fail "constraints: check_setup reports unclocked, unconstrained or looping paths, see $reports/check_setup.rpt"
+# tied spare flops
+# A spare flop (spare_cNN_flopK, in the top or in a partition) whose clock
+# pin a tie cell drives is no register of the design. It is listed with
+# that reason in tied_spares.rpt and left out of the unclocked registers
+# and unconstrained endpoints. Any other unclocked register or
+# unconstrained endpoint, and a spare flop on a clock, still fails.
+array set tied_spare_seen {}
+proc tied_spare {pin_name} {
+  global tied_spare_seen
+  set inst [file dirname $pin_name]
+  if {![regexp {(^|/)spare_c\d+_flop\d+$} $inst]} {
+    return 0
+  }
+  if {[info exists tied_spare_seen($inst)]} {
+    return $tied_spare_seen($inst)
+  }
+  set tied 0
+  set clock_pin [get_pins -quiet $inst/CLK]
+  if {[llength $clock_pin]} {
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {[llength $net]} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set tied 1
+        }
+      }
+    }
+  }
+  set tied_spare_seen($inst) $tied
+  return $tied
 }
+
+set setup_clean [check_setup -verbose -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks > $reports/check_setup.rpt]
 set handle [open $reports/check_setup.rpt]
 set check_log [read $handle]
 close $handle
+# The report's sections, each a "Warning:" line and its indented items.
+# Only the unclocked and unconstrained sections may name tied spares.
 set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoint} $check_log -> unconstrained
+set other_findings {}
+set section ""
+foreach line [split $check_log \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\S} $line]} {
+    if {[regexp {unclocked register/latch pin} $line]} {
+      set section unclocked
+    } elseif {[regexp {unconstrained endpoint} $line]} {
+      set section unconstrained
+    } else {
+      set section other
+      lappend other_findings $line
+    }
+    continue
+  }
+  set item [string trim $line]
+  if {$section eq "other"} {
+    lappend other_findings $item
+  } elseif {[tied_spare $item]} {
+    continue
+  } elseif {$section eq "unclocked"} {
+    lappend other_findings "unclocked $item"
+  } elseif {$section eq "unconstrained"} {
+    incr unconstrained
+  } else {
+    lappend other_findings $item
+  }
+}
+set tied_spares {}
+foreach {inst tied} [array get tied_spare_seen] {
+  if {$tied} {
+    lappend tied_spares $inst
+  }
+}
+set tied_spares [lsort $tied_spares]
+set handle [open $reports/tied_spares.rpt w]
+foreach inst $tied_spares {
+  puts $handle "$inst: tied spare flop (clock pin on a tie cell), not a register of the design"
+}
+close $handle
+if {[llength $other_findings] || $unconstrained} {
+  fail "constraints: check_setup reports unclocked, unconstrained or looping paths besides [llength $tied_spares] tied spare flops, see $reports/check_setup.rpt"
+} elseif {!$setup_clean && ![llength $tied_spares]} {
+  fail "constraints: check_setup reports a problem that the report does not name, see $reports/check_setup.rpt"
+}
 
 # registers without their launching edge
 # check_setup takes a register as clocked once its clock pin lies in a clock
@@ -223,6 +299,7 @@ regexp {There (?:is|are) (\d+) unconstrained endpoint} $check_log -> unconstrain
 # that it launches on, or none of its paths is timed.
 set no_launch {}
 foreach pin [all_registers -clock_pins] {
+  if {[tied_spare [get_full_name $pin]]} continue
   set vertex [lindex [$pin vertices] 0]
   set edge [::clock_arrival::active_edge $vertex]
   if {$edge eq ""} continue
@@ -263,7 +340,7 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts $summary "port delays of $clock count from $pin"
 }
 puts $summary "endpoints: $unconstrained unconstrained, [llength $no_launch] registers without a launching clock edge,\
-  [llength $held_scan_inputs] scan inputs held by scan_en low"
+  [llength $held_scan_inputs] scan inputs held by scan_en low, [llength $tied_spares] tied spare flops left out"
 puts $summary ""
 puts $summary [format "%-24s %9s %11s %6s %9s %11s %6s" paths setup TNS count hold THS count]
 
