@@ -13,7 +13,22 @@ checks ran as ``make eco2-verdict-NAME THREADS=4`` beside them.
 
 ::
 
-@@VERDICT@@
+    SIGNOFF PASS eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       5 of 5 items passed, 165 s
+    PASS  electrical   19 of 19 items passed, 759 s
+    PASS  equiv        6 of 6 items passed, 959 s
+    PASS  routing      6 of 6 items passed, 1356 s
+    PASS  drc          3 of 3 items passed, 4128 s
+            note: the deck ran on 234 of the die's 1166 windows; --seed draws others
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+
+``frozen`` kept ``base_layers``, ports, pins, pin order and outline
+against the spare top, and ``goals`` read cells added, moved and removed
+0 and 143 nets rerouted (at most 160). The ``--record`` run of eight
+checks at a6f7187 passed all eight (SIGNOFF PARTIAL, as any run with
+``--only``) and read the same figures. Sign-off's ``drc`` note says that
+its deck ran on 234 of the die's 1,166 windows.
 
 The stage
 ---------
@@ -140,10 +155,48 @@ The leaf nets' late arrival rose by up to 9.2 ps (165.5 to 174.7 ps on
 Own checks
 ----------
 
-@@OWN@@
+Each own check found its planted faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-eco2-scratch``
+     - ``scratch``, ``ahb`` and ``ahb_alias`` pass on the doubly patched
+       RTL; ``scratch`` fails on release 1.2's register file
+   * - ``eco2-check-chains``
+     - PASS: 176 chains of 191 to 209 flops (9.4%), 6 flops off the
+       chains with their reasons, 53 tied spare flops; faults cut, swap,
+       bypass (``u_regfile.format_error`` off chain 162), plain_flop,
+       mixed, synchronizer_tail, partition_clock, spare_clocked and
+       eco_flop (``spare_c10_flop1``, the flag's flop, off its chain)
+       found. Its first run, at a6f7187, failed: the ``bypass`` fault took
+       the eleventh flop of chain 162, a SCRATCH flop, which the check
+       reported as a spare that is not tied and not as an unchained flop;
+       the fault now skips spares, and ``eco_flop`` covers that case
+       (commit 4c1f231)
+   * - ``eco2-check-scan``
+     - PASS: 176 chains shifted in and out with their stitched lengths,
+       297 shift edges each; faults wrong_group, cut and counter_preset
+       found
+   * - ``eco2-check-layout``
+     - PASS: SLVT 0.72% of cells, hold buffers 4.74% of cell area
+   * - ``eco2-check-flat``
+     - PASS in every mode at SS and FF, 0 unconstrained endpoints: setup
+       +33.0 ps (capture, SS), hold +4.0 ps (shift, FF); every class
+       names its worst path (``runs/eco2_flat_timing.txt``). Its first
+       run failed on 221 tied spare flops (53 in the top, 28 in each
+       partition), which it counted as unclocked registers and
+       unconstrained endpoints, with every path met. The check now lists
+       a spare flop whose clock pin a tie cell drives as a tied spare and
+       leaves it out (commit ed981e3); no planted fault tests that
+       exemption yet
 
 Run times
 ---------
 
 ``make eco2`` 24 min: rewire 1 min, routing rounds 9 and 8 min, keep
-0.3 min, final stage 5 min. @@TIMES@@
+0.3 min, final stage 5 min. The ``--record`` run of
+eight checks took 13 min, the ``--release`` run 69 min beside the spare
+top's release run and the own checks.

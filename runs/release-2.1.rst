@@ -17,7 +17,13 @@ plan, section Spare cells and a metal-only ECO):
 
 Each configuration includes the released, locked 900 MHz limits and adds
 its own die goals, ``[frozen]`` table and rows in ``runs/signoff.csv``.
-The modules stay ``bcjr_part`` and ``bcjr_top``. @@VERDICTS@@
+The modules stay ``bcjr_part`` and ``bcjr_top``.
+
+All three give SIGNOFF PASS, and so do their ``--release`` runs from a
+clean checkout with their rows committed first; ``signoff/pending`` is
+empty. The own checks pass on each database with their planted faults
+found, flat timing of the whole block on ECO 2's included. Both abstracts
+equal the released ones.
 
 Commits and commands
 --------------------
@@ -69,7 +75,38 @@ checks that give them, and its full sign-off is the ``--release`` run.
 Results
 -------
 
-@@RESULTS@@
+::
+
+    SIGNOFF PASS bcjr_part_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (ecf0a45)
+    SIGNOFF PASS bcjr_part_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults           (--release, 5099fda)
+    SIGNOFF PASS bcjr_top_spare: 30 passed; not applicable: antenna, rebuilt, faults, record            (a69c20f)
+    SIGNOFF PASS bcjr_top_spare: 31 passed; not applicable: antenna, rebuilt, faults                    (--release, d5e2ddf)
+    SIGNOFF PASS eco2: 31 passed; not applicable: antenna, rebuilt, faults                              (--release, bf27eec)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (SS), hold (FF)
+     - cells
+     - frozen against its start
+     - own checks
+   * - ``bcjr_part_spare``
+     - +45.3 ps, +3.9 ps
+     - 140 spares, 18.371 um2; placed utilization 52.444% with them
+     - 7 of 7 (release 1.1's partition)
+     - utilization, layout, chains, shift, abstract: pass
+   * - ``bcjr_top_spare``
+     - +29.3 ps, +6.9 ps
+     - 322 spares, 41.378 um2 (1.48%)
+     - 7 of 7 (release 1.2's top)
+     - layout, chains, shift, abstract: pass
+   * - ``eco2``
+     - +29.3 ps, +7.0 ps
+     - 0 added, moved or removed; 77 spare gates and 9 spare flops
+       rewired, 143 nets rerouted
+     - 5 of 5 (the spare top, ``base_layers`` kept)
+     - flat timing, chains, shift, layout, ``check-eco2-scratch``: pass
 
 The run records give the figures: ``runs/spare-part-03.rst``,
 ``runs/spare-top-02.rst`` and ``runs/eco2-03.rst``, with the runs
@@ -110,5 +147,5 @@ spare partition's stage and sign-off, and 36 min for ``make eco1``. ``make spare
 ``make eco2`` 24 min. Sign-off at ``-j 5``: the spare partition 18 min
 (``--release`` 20 min), the spare top 60 min (``--release``
 73 min), ECO 2's ``--record`` run of eight checks 13 min and its
-``--release`` run @@ECO2RELTIME@@, most of each top run in ``drc``, with
+``--release`` run 69 min, most of each top run in ``drc``, with
 two or three sign-off runs and the own checks side by side.
