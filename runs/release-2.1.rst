@@ -61,8 +61,10 @@ builds were lost with their machine:
      -j 5 --out build/signoff/release_eco2                    # bf27eec
    make -k -j2 eco2-verdict-eco2-check-flat eco2-verdict-eco2-check-scan \
      eco2-verdict-eco2-check-chains eco2-verdict-eco2-check-layout \
-     eco2-verdict-check-eco2-scratch THREADS=4                # a6f7187; chains again at 4c1f231
+     eco2-verdict-check-eco2-scratch THREADS=4                # a6f7187; chains again at 4c1f231,
+                                                              # flat timing again at ed981e3
    make eco2-timing-compare ECO2_SIGNOFF_TIMING=build/signoff/eco2_rows/timing   # bf27eec
+   make eco2-verdict-eco2-check-flat THREADS=12 FLAT_SESSION_THREADS=3        # ed981e3
 
 5099fda, d5e2ddf and bf27eec commit the rows that the ``--record`` runs
 wrote, so each ``--release`` run compared them from a clean checkout. The

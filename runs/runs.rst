@@ -405,3 +405,21 @@ them has run. Areas are die areas.
      - not judged (stopped before drc ended)
      - 111,686
      - ``eco2-02.rst``
+   * - frozen-04
+     - releases 1.1 and 1.2 rebuilt in a fresh clone on a new machine: 21 files equal in size to the releases' (SPEFs not compared), digests committed
+     - as release 1.2
+     - 0
+     - as release 1.2
+     - 0
+     - not run
+     - 111,686
+     - ``release-2.1.rst``
+   * - eco2-03
+     - ECO 2 with load and keep through two inverters each (77 gates, 143 nets): ``--release`` SIGNOFF PASS (31 checks, frozen base_layers), flat timing passes (+33.0, +4.0), timing sessions within 0.05 ps of sign-off on every endpoint
+     - +29.3 (sign-off, SS); +33.0 (flat)
+     - 0
+     - +7.0 (FF, sign-off); +4.0 (flat)
+     - 0
+     - 0 (sign-off)
+     - 111,686
+     - ``eco2-03.rst``
