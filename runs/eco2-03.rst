@@ -1,5 +1,5 @@
 Run eco2-03: ECO 2 in metal only on the spare base, signed off
-=============================================================
+==============================================================
 
 ECO 2 at commit a6f7187 (``flow/eco2/rewire.tcl`` with load and keep
 driven through two inverters each) on the spare top of run spare-top-02,
