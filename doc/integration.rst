@@ -555,7 +555,7 @@ Release 1.2 is release 1.1 with ECO 1 made on the top's routed database
 well, so the register map no longer repeats every 64 bytes across the
 block's 4 KB window. An access at offset 0x40 or above reads 0, ignores
 writes and ends OKAY with no wait state, as the unmapped offsets 0x20 to
-0x3F do (siena-bcjr interface, section Registers, in the patched copy).
+0x3F do (siena-bcjr interface, section Registers).
 A driver that used an aliased offset must use the offset below 0x40.
 
 For an integrator:
@@ -627,8 +627,7 @@ Release 2.1: spare cells and SCRATCH
 
 Release 2.1 is release 1.2's block with spare cells in both levels, and
 ECO 2 made on them in metal only. ECO 2 adds one register, ``SCRATCH`` at
-offset 0x20 (siena-bcjr interface, section Registers, in the doubly
-patched copy): eight bits written through byte lane 0, reset to 0 by the
+offset 0x20 (siena-bcjr interface, section Registers): eight bits written through byte lane 0, reset to 0 by the
 fabric reset, read as ``{24'd0, scratch}``. It has no effect on the block
 and serves software as a scratch byte. Offsets 0x24 to 0x3F and every
 offset from 0x40 up still read 0 and ignore writes.

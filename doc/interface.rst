@@ -185,7 +185,9 @@ beats. The first beat after reset, and the first beat after a frame end, is
 the first beat of a frame. A frame-end tag on a beat that is not the last of
 a window is ignored, and a frame-start tag on a beat that is not the first of
 a frame is ignored. Either sets ``STATUS.format_error``, as does a first beat
-without its frame-start tag.
+without its frame-start tag. A tag is checked when its beat leaves the
+distributor for the partitions, so a first beat that waits there for a set
+load sets ``STATUS.format_error`` only when it leaves.
 
 LLR beat
 --------
@@ -201,9 +203,16 @@ Registers
 ---------
 
 The register file is an AHB-Lite slave on ``clk_fabric`` with zero wait
-states. Only ``ahb_haddr[5:2]`` is decoded. A write changes only the byte
-lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select. Unmapped addresses
-read as 0 and ignore writes, with an OKAY response.
+states. Its registers take the first 64 bytes of the block's 4 KB window,
+and all of ``ahb_haddr[11:2]`` is decoded. A write changes only the byte
+lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select. Unmapped offsets
+(0x24 to 0x3F, and every offset from 0x40 up) read as 0 and ignore writes,
+with an OKAY response, so a stray write above 0x3F can neither commit nor
+clear ``STATUS.format_error``, nor change ``SCRATCH``. Bits that the table
+does not list read 0 and ignore writes.
+
+Release 1.1 decodes only ``ahb_haddr[5:2]``, so its map repeats every 64
+bytes. Releases before 2.1 have no ``SCRATCH``.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +241,9 @@ read as 0 and ignore writes, with an OKAY response.
      - 1
      - read
      -
-     - ``core_reset``: the core is in reset (synchronized)
+     - ``core_reset``: 1 from the fall of ``rst_core_n`` until its
+       synchronizer releases (synchronized). It reads 0 while the core
+       reloads its set afterwards, which ``smp_ready`` shows.
    * -
      -
      - 2
@@ -245,7 +256,9 @@ read as 0 and ignore writes, with an OKAY response.
      - 5:4
      - read
      - 0
-     - ``pass``: pass number of the newest frame started
+     - ``pass``: tag bits 3:2 of the first beat of the newest frame whose
+       first beat has left the distributor; 0 after a core reset until a
+       frame starts
    * -
      -
      - 8
@@ -298,6 +311,13 @@ read as 0 and ignore writes, with an OKAY response.
      - frames whose last LLR beat has left since the last core reset,
        modulo 256 (synchronized from the core, so it lags by a few
        cycles). A fabric reset alone does not clear it.
+   * - 0x20
+     - ``SCRATCH``
+     - 7:0
+     - read/write
+     - 0
+     - free for software, no effect on the block; reset with the fabric
+       reset, written through byte lane 0 only
 
 Configuration
 ~~~~~~~~~~~~~
@@ -305,7 +325,14 @@ Configuration
 Software writes ``SCALE`` and the taps, writes 1 to ``CTRL.commit``, and
 polls ``STATUS.pending`` until it reads 0. Every frame whose first beat is
 sent after that uses the new set. A frame already started keeps its set to
-the end.
+the end. ``STATUS.pending`` can stay 1 while the first beat of a frame sent
+earlier waits, for example while ``llr_ready`` is low and the partitions
+are full.
+
+The automatic commit after a fabric reset does not show in
+``STATUS.pending``, which reads 0 from the reset on. Like any commit, it
+applies to frames whose first beat reaches the distributor after the core
+has taken it.
 
 Where requests meet
 -------------------
@@ -354,6 +381,10 @@ Where requests meet
    * - A core reset while a commit is crossing or after it was taken
      - The core takes the register file's committed set again before it
        raises ``smp_ready``.
+   * - A write of 1 to ``STATUS.format_error`` while a misplaced tag is
+       found
+     - An error that reaches the register file in the write's data phase
+       or later leaves the flag set. An earlier error is cleared.
 
 Resets
 ~~~~~~
@@ -362,9 +393,10 @@ Each reset asserts asynchronously and is released on its own clock
 through two flops. ``rst_core_n`` must be low for at least 16
 ``clk_core`` cycles and ``rst_fabric_n`` for at least 16 ``clk_fabric``
 cycles, with both clocks running. The first transfer may start at the
-first edge after the synchronizer releases: an AHB transfer two
-``clk_fabric`` edges after ``rst_fabric_n`` rises gets OKAY, and
-``smp_ready`` rises once the configuration has been reloaded.
+first edge after the synchronizer releases. A transfer whose address phase
+is sampled at the second rising edge of ``clk_fabric`` after
+``rst_fabric_n`` rises, or earlier, gets ERROR. From the third edge on it
+gets OKAY. ``smp_ready`` rises once the configuration has been reloaded.
 
 The AHB response stage has no reset and can hold any value after power-up
 or shift. With no transfer addressed to the block, ``ahb_hreadyout`` is 1
@@ -394,7 +426,8 @@ registers its side too, so no combinational path crosses a partition edge.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the top, active low
+     - synchronous reset from the top, active low, low for at least two
+       ``clk`` cycles
    * - ``in_valid``
      - in
      - 1
@@ -406,7 +439,9 @@ registers its side too, so no combinational path crosses a partition edge.
    * - ``in_flush``
      - in
      - 1
-     - the transfer is a frame-end marker; ``in_data`` is unused
+     - the transfer is a frame-end marker; ``in_data`` is unused. A
+       marker reaching a partition with no window of its frame pending is
+       ignored.
    * - ``in_data``
      - in
      - 128
@@ -415,7 +450,8 @@ registers its side too, so no combinational path crosses a partition edge.
    * - ``in_credit``
      - out
      - 1
-     - one input queue entry freed
+     - one input queue entry freed. The top may send into the freed entry
+       from the cycle in which ``in_credit`` is high.
    * - ``out_valid``
      - out
      - 1
@@ -431,7 +467,8 @@ registers its side too, so no combinational path crosses a partition edge.
    * - ``cfg_valid``
      - in
      - 1
-     - load one configuration set
+     - load one configuration set. A window's first beat may arrive in
+       the cycle of its set's load.
    * - ``cfg_set``
      - in
      - 1

@@ -97,7 +97,7 @@ the prior weighs more.
      - 8-bit unsigned, four fractional bits
      - 0 to 15.9375
    * - ``c * (y - isi)``
-     - 18-bit two's complement before the shift
+     - 19-bit two's complement before the shift
      - ``|y - isi| <= 640``, product within 163,200
    * - branch magnitude ``A``
      - 8-bit two's complement, clipped
@@ -297,8 +297,9 @@ The top holds the last committed set from the register file. The rules
 are:
 
 - A committed set is taken by the core once the register file's request
-  crosses, and it applies to every frame whose first beat reaches the
-  distributor afterwards. ``STATUS.pending`` reads 0 from then on.
+  has crossed and no first beat of a frame waits in the distributor. It
+  applies to every frame whose first beat reaches the distributor
+  afterwards, and ``STATUS.pending`` reads 0 from then on.
 - The distributor loads it into the free set (the generation not in use by
   the newest frame) of all six partitions at once, as soon as no window of
   that generation is still outstanding (distributed and not yet fully

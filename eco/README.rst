@@ -10,7 +10,9 @@ response and no wait state, as the unmapped offsets 0x20 to 0x3F already
 do. The ports and the rest of the design stay as they are.
 
 The frozen sources are not edited, because make rebuilds the released
-database from them. The change is kept in ``eco1.patch`` instead:
+database from them. The change is kept in ``eco1.patch`` instead. The
+documents are not frozen, and the interface's register map is the newest
+release's, so the patches leave it alone:
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +31,6 @@ database from them. The change is kept in ``eco1.patch`` instead:
    * - ``designs/bcjr_top.json``, ``designs/bcjr_part.json``
      - The ``ahb`` run becomes ``+test=ahb,ahb_alias``. A bench may have
        twelve runs at most, and it already had twelve.
-   * - ``doc/interface.rst``
-     - Section Registers.
    * - ``doc/verification.rst``
      - The ``ahb`` run's row in section Testbench runs names
        ``ahb_alias`` and what it shows.
@@ -296,8 +296,6 @@ reconnecting spare cells near the register file.
        unmapped and checks SCRATCH after reset and after unmapped writes.
    * - ``designs/bcjr_top.json``, ``designs/bcjr_part.json``
      - The ``ahb`` run becomes ``+test=ahb,ahb_alias,scratch``.
-   * - ``doc/interface.rst``
-     - Section Registers: the SCRATCH row and the unmapped range.
    * - ``doc/verification.rst``
      - The ``ahb`` run's row names ``scratch``.
 

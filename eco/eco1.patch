@@ -292,23 +292,6 @@ ECO 1: the register file decodes ahb_haddr[11:6], so offsets from 0x40 up are un
        "+test=extremes",
        "+test=shift_clock"
      ]
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -201,9 +201,12 @@
- ---------
- 
- The register file is an AHB-Lite slave on ``clk_fabric`` with zero wait
--states. Only ``ahb_haddr[5:2]`` is decoded. A write changes only the byte
-+states. Its registers take the first 64 bytes of the block's 4 KB window,
-+and all of ``ahb_haddr[11:2]`` is decoded. A write changes only the byte
- lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select. Unmapped addresses
--read as 0 and ignore writes, with an OKAY response.
-+(0x20 to 0x3F, and every offset from 0x40 up) read as 0 and ignore writes,
-+with an OKAY response. A stray write above 0x3F can neither commit nor
-+clear ``STATUS.format_error``.
- 
- .. list-table::
-    :header-rows: 1
 --- a/signoff/bcjr_top.toml
 +++ b/signoff/bcjr_top.toml
 @@ -105,11 +105,6 @@

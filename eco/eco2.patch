@@ -305,31 +305,3 @@ ECO 2: SCRATCH register at offset 0x20, on ECO 1's register decode
     * - ``extremes``
       - clipped branch metrics and wrapping state metrics
     * - ``shift_clock``
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -204,9 +204,9 @@
- states. Its registers take the first 64 bytes of the block's 4 KB window,
- and all of ``ahb_haddr[11:2]`` is decoded. A write changes only the byte
- lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select. Unmapped addresses
--(0x20 to 0x3F, and every offset from 0x40 up) read as 0 and ignore writes,
-+(0x24 to 0x3F, and every offset from 0x40 up) read as 0 and ignore writes,
- with an OKAY response. A stray write above 0x3F can neither commit nor
--clear ``STATUS.format_error``.
-+clear ``STATUS.format_error``, nor change ``SCRATCH``.
- 
- .. list-table::
-    :header-rows: 1
-@@ -301,6 +301,13 @@
-      - frames whose last LLR beat has left since the last core reset,
-        modulo 256 (synchronized from the core, so it lags by a few
-        cycles). A fabric reset alone does not clear it.
-+   * - 0x20
-+     - ``SCRATCH``
-+     - 7:0
-+     - read/write
-+     - 0
-+     - free for software, no effect on the block; reset with the fabric
-+       reset, written through byte lane 0 only
- 
- Configuration
- ~~~~~~~~~~~~~
