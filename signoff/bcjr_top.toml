@@ -70,7 +70,7 @@ reason = "The pass number changes only at the first beat of a frame, at least ei
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regfile.gen_sync_frames[*].u_sync.d"]
-reason = "The frame count crosses as a registered Gray code, which changes by one bit for each frame that leaves. Each bit passes a two-flop synchronizer and is converted to binary on clk_fabric (siena-bcjr interface, section Registers)."
+reason = "The frame count crosses as a registered Gray code, which changes by one bit for each frame that leaves. Each bit passes a two-flop synchronizer and is converted to binary on clk_fabric (siena-bcjr interface, section Registers). A core reset clears every bit on one core edge, and the bits reach their synchronizers at different times, so a read in the fabric cycle that samples them apart can return a count that is neither the old one nor 0. This level has no filter for it; ECO 3 adds one."
 
 [[crossing]]
 scheme = "synchroniser"
