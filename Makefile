@@ -31,7 +31,7 @@ include flow/scan.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include tests/ir/ir.mk tests/layout/layout.mk tests/flat/flat.mk
-include eco/eco.mk flow/spare.mk eco/eco2.mk tests/release/release.mk
+include eco/eco.mk flow/spare.mk eco/eco2.mk eco/eco3.mk tests/release/release.mk
 include flow/grade.mk
 
 # Floorplan and scan targets of a placed level, and the same check on
@@ -61,7 +61,7 @@ check-floorplan-top: $(BUILD)/bcjr_top/3_place.odb
 SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 6
 .PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: ci-function ci-flow ci-early ci-checks ci-eco1 check-eco1-alias ci-grade ci-spare ci-eco2 check-eco2-scratch
+ci: ci-function ci-flow ci-early ci-checks ci-eco1 check-eco1-alias ci-grade ci-spare ci-eco2 check-eco2-scratch ci-eco3 check-eco3-status
 
 ci-function:
 	signoff run signoff/bcjr_part.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_function

@@ -362,6 +362,35 @@ if {[info exists ::env(FAULT)]} {
       reconnect [$spare findITerm CLK] [[$head findITerm CLK] getNet]
       puts "[$spare getName] clocked from [[[$head findITerm CLK] getNet] getName]"
     }
+    tail_flop {
+      # The first top flop at the end of a block chain leaves it, with its
+      # clock and data still on the logic.
+      set flop NULL
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+          if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+          set elements [lindex [trace_chain [$iterm getNet]] 0]
+          if {[llength $elements]} {
+            set flop [lindex $elements 0 1]
+            break
+          }
+        }
+        if {$flop ne "NULL"} break
+      }
+      if {$flop eq "NULL"} {
+        puts "CHAIN CHECK ERROR: the fault tail_flop needs a top flop at the end of a block chain, and $::env(ODB) has none"
+        exit 1
+      }
+      set si_net [[$flop findITerm SI] getNet]
+      foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+          reconnect $iterm $si_net
+        }
+      }
+      reconnect [$flop findITerm SI] [tie_low]
+      puts "[$flop getName] taken off the end of its block chain"
+    }
     partition_clock {
       # Partition 1 takes partition 0's clock, so group A holds three.
       reconnect [[$block findInst u_part1] findITerm clk] [[[$block findInst u_part0] findITerm clk] getNet]
@@ -418,19 +447,50 @@ foreach port [scan_ports] {
     if {$port != $index * $width + $bit} {
       fail joins "scan_in\[$port\] reaches $name/$pin, expected bit [expr {$index * $width + $bit}]"
     }
-    set outputs [scan_loads [[$inst findITerm scan_out\[$bit\]] getNet]]
-    if {[llength $outputs] != 1 || [lindex $outputs 0 1] ne "scan_out\[$port\]"} {
-      fail joins "$name/scan_out\[$bit\] reaches [lmap load $outputs {lindex $load 0}] [lmap load $outputs {lindex $load 1}], not scan_out\[$port\]"
-    }
     set group [group_of $inst clk]
+
+    # A block chain may end in top flops of its own group before the port.
+    lassign [trace_chain [[$inst findITerm scan_out\[$bit\]] getNet]] tail_elements tail_end tail_object
+    if {$tail_end ne "port" || $tail_object ne "scan_out\[$port\]"} {
+      set reached [expr {$tail_end eq "port" ? $tail_object : $tail_end}]
+      fail joins "$name/scan_out\[$bit\] reaches $reached after [llength $tail_elements] top flops, not scan_out\[$port\]"
+    }
+    set tail "$name/scan_out\[$bit\]"
+    set tail_flops 0
+    foreach element $tail_elements {
+      lassign $element kind flop
+      if {$kind ne "flop"} {
+        fail joins "$name/scan_out\[$bit\] passes a $kind, [$flop getName], before scan_out\[$port\]"
+        continue
+      }
+      if {[group_of $flop] ne $group} {
+        fail mixed "[$flop getName] at the end of $name's chain $bit is in group [group_of $flop], the block in $group"
+      }
+      if {[dict exists $on_chain $flop]} {
+        fail twice "[$flop getName] lies on the chains of scan_in\[[dict get $on_chain $flop]\] and scan_in\[$port\]"
+      }
+      dict set on_chain $flop $port
+      incr tail_flops
+      set tail [$flop getName]
+    }
+    if {$tail_end eq "port" && [llength $tail_elements]} {
+      foreach pattern $scan_synchronizers {
+        if {[string match $pattern $tail]} {
+          fail synchronizer "scan_in\[$port\] ends on the synchronizer first stage $tail"
+        }
+      }
+    }
     if {![dict exists $block_chains $bit]} {
       fail blocks "no length for chain $bit of $name"
       continue
     }
-    set length [dict get $block_chains $bit]
+    set length [expr {[dict get $block_chains $bit] + $tail_flops}]
+    if {$length > $max_length} {
+      fail length "scan_in\[$port\] holds $length flops, over $max_length"
+    }
     lappend lengths $length
     dict incr group_flops $group $length
-    dict set rows $port [list $group $length "$name/$pin" "$name/scan_out\[$bit\]"]
+    dict set rows $port [list $group $length "$name/$pin" $tail]
     continue
   }
 

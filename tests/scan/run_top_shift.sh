@@ -54,16 +54,19 @@ foreach {group roots chains first_port} $scan_groups {
 EOF
 awk "/$chain_line/ {print \"part\", \$1, \$3} " "$part_report" > "$out/chains.txt"
 awk "/$chain_line/ {print \"top\", \$1, \$3} " "$top_report" >> "$out/chains.txt"
+# a partition chain that ends in a top flop before its port
+awk '/^ *[0-9]+ +u_part[0-9]+ +scan_out\[[0-9]+\] +[^ ]+$/ {print "tail", $1}' "$top_report" >> "$out/chains.txt"
 awk -v ports="$ports" -v out="$out" '
   FNR == NR && $1 == "partition" {part_group[$2] = $3; next}
   FNR == NR && $1 == "port" {port_group[$2] = $3; next}
   $1 == "part" {part_length[$2] = $3; width++; next}
   $1 == "top" {top_length[$2] = $3; next}
+  $1 == "tail" {tail_flops[$2]++; next}
   END {
     for (port = 0; port < ports; port++) {
       part = int(port / width)
       if (part < 6) {
-        flops = part_length[port % width]
+        flops = part_length[port % width] + tail_flops[port]
         group = part_group[part]
       } else {
         flops = top_length[port]

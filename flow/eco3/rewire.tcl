@@ -1,0 +1,601 @@
+# ECO 3: status crossings kept through a fabric reset, and FRAMES filtered,
+# made from the spare cells of release 2.1's top in metal only
+
+source [file dirname [info script]]/../scripts/session.tcl
+
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
+
+proc um {point} {
+  global dbu
+  return [lmap value $point {expr {round($value * $dbu)}}]
+}
+
+proc location_um {inst} {
+  global dbu
+  return [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco3: the start database has no $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco3: [$inst getName]/$pin is on no net"
+  }
+  return $net
+}
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc is_flop {inst} {
+  return [regexp {^(SDFH|DFFH|ASYNC_DFFH|DFFL|DHL|DLL)} [master_of $inst]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB)} [master_of $inst]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_iterms {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# fabric reset nets
+# Test mode's bypass forms the fabric reset from rst_fabric_n, the
+# synchronizer and test_mode in an AO21 (high when released) and an AOI21
+# (low when released). Every net that those reach through buffers and
+# inverters carries the reset, and its value once released is recorded.
+set port_net [[$block findBTerm rst_fabric_n] getNet]
+set reset_value {}
+set nets [list $port_net]
+set roots {}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match u_reset_sync_fabric* [$inst getName]]} continue
+    if {[is_repeater $inst]} {
+      lappend nets [pin_net $inst Y]
+    } elseif {[string match AOI21* [master_of $inst]]} {
+      lappend roots [list [pin_net $inst Y] 0]
+    } elseif {[string match AO21* [master_of $inst]]} {
+      lappend roots [list [pin_net $inst Y] 1]
+    } else {
+      error "eco3: rst_fabric_n reaches [$inst getName] ([master_of $inst]), not the bypass's AO21 and AOI21"
+    }
+  }
+}
+if {[llength $roots] < 2} {
+  error "eco3: rst_fabric_n reaches [llength $roots] bypass gates, expected the AO21 and the AOI21"
+}
+while {[llength $roots]} {
+  set roots [lassign $roots entry]
+  lassign $entry net value
+  if {[dict exists $reset_value [$net getName]]} continue
+  dict set reset_value [$net getName] $value
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      lappend roots [list [pin_net $inst Y] $value]
+    } elseif {[string match INV* [master_of $inst]]} {
+      lappend roots [list [pin_net $inst Y] [expr {1 - $value}]]
+    }
+  }
+}
+
+# status registers that lose the fabric reset
+# Both flops of each status synchronizer and the pass filter. The core
+# side's source flops take the synchronizers' d names and stay as they are.
+set status_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [master_of $inst]]} continue
+  if {[regexp {^u_regfile\.(u_sync_(core_reset|idle|overflow)|gen_sync_(pass|frames)\[\d\]\.u_sync)\.(meta|q)\$} $name] ||
+      [regexp {^u_regfile\.pass_(last|stable)\[\d\]\$} $name]} {
+    lappend status_flops $inst
+  }
+}
+if {[llength $status_flops] != 30} {
+  error "eco3: found [llength $status_flops] status flops, expected 30"
+}
+set status_names [lmap inst $status_flops {$inst getName}]
+
+# The combinational cone behind each D pin, back to registers and ports.
+# Every input on a reset net is tied to the value that the net has once the
+# reset is released, so the gate then computes the register's next state
+# without the reset. No gate that takes a tie may reach any other register.
+set ties {}
+set cone_gates {}
+foreach flop $status_flops {
+  set nets [list [pin_net $flop D]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set gate [$driver getInst]
+    if {[is_flop $gate]} continue
+    dict set cone_gates [$gate getName] $gate
+    foreach iterm [input_iterms $gate] {
+      set input [$iterm getNet]
+      if {[dict exists $reset_value [$input getName]]} {
+        dict set ties "[$gate getName]/[[$iterm getMTerm] getName]" [list $iterm [dict get $reset_value [$input getName]]]
+      } else {
+        lappend nets $input
+      }
+    }
+  }
+}
+if {[dict size $ties] == 0} {
+  error "eco3: no reset input found in the status flops' cones"
+}
+
+proc reaches_only_status {gate} {
+  global status_names
+  set nets [list [pin_net $gate [[[output_iterm $gate] getMTerm] getName]]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        if {[$inst getName] ni $status_names || [[$iterm getMTerm] getName] ne "D"} {
+          return 0
+        }
+      } else {
+        lappend nets [[output_iterm $inst] getNet]
+      }
+    }
+  }
+  return 1
+}
+foreach key [dict keys $ties] {
+  lassign [dict get $ties $key] iterm value
+  if {![reaches_only_status [$iterm getInst]]} {
+    error "eco3: $key is on the fabric reset but its gate reaches a register other than the status flops"
+  }
+}
+
+# spare cells
+# Each role of each cluster is a candidate, inv0 and inv1 alike. A gate
+# takes the free candidate nearest to the point where it is wanted. A
+# cluster's tie net is low, and a spare inverter on it gives a high.
+set free {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_c\d+)_(.+)$} [$inst getName] -> cluster role]} continue
+  regsub {^(flop|inv|hold)\d$} $role {\1} role
+  if {$role eq "tielo"} {
+    dict set tie_nets $cluster [pin_net $inst L]
+    continue
+  }
+  # a spare that ECO 2 took drives a net
+  if {[[output_iterm $inst] getNet] ne "NULL"} continue
+  dict lappend free $role $inst
+}
+set used {}
+set changed_nets {}
+set gate_count 0
+
+proc take {role point} {
+  global free used
+  lassign [um $point] x y
+  set best NULL
+  set best_distance 0
+  foreach inst [dict get $free $role] {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco3: no free spare $role"
+  }
+  dict set free $role [lsearch -all -inline -not -exact [dict get $free $role] $best]
+  lappend used $best
+  return $best
+}
+
+proc note_net {net} {
+  global changed_nets
+  dict set changed_nets [$net getName] $net
+}
+
+proc attach {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    note_net $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  note_net $net
+}
+
+# A spare gate: role, point, output net name and inputs by pin. Pins left
+# out stay on the cluster's tie net.
+proc gate {role point name inputs} {
+  global block gate_count
+  set inst [take $role $point]
+  set output [odb::dbNet_create $block eco3_$name]
+  foreach {pin net} $inputs {
+    attach [$inst findITerm $pin] $net
+  }
+  attach [output_iterm $inst] $output
+  incr gate_count
+  return $output
+}
+
+proc nearest_cluster {point} {
+  global tie_nets dbu
+  lassign [um $point] x y
+  set best ""
+  foreach {cluster net} $tie_nets {
+    set driver [[driver_of $net] getInst]
+    lassign [$driver getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# ties
+# A low goes to the nearest cluster's tie net. A high comes from a spare
+# inverter on that net, one for at most four pins, so that no tie wire is
+# long.
+set tie_report {}
+set high_nets {}
+foreach key [lsort [dict keys $ties]] {
+  lassign [dict get $ties $key] iterm value
+  set point [location_um [$iterm getInst]]
+  set cluster [nearest_cluster $point]
+  if {$value == 0} {
+    set net [dict get $tie_nets $cluster]
+  } else {
+    set net ""
+    for {set index 0} {$index < [llength $high_nets]} {incr index} {
+      lassign [lindex $high_nets $index] high_net high_cluster count
+      if {$high_cluster eq $cluster && $count < 4} {
+        set net $high_net
+        lset high_nets $index [list $high_net $high_cluster [expr {$count + 1}]]
+        break
+      }
+    }
+    if {$net eq ""} {
+      set net [gate inv $point tie_high[llength $high_nets] [list A [dict get $tie_nets $cluster]]]
+      lappend high_nets [list $net $cluster 1]
+    }
+  }
+  attach $iterm $net
+  lappend tie_report [format "  %-48s %d  %s" $key $value [$net getName]]
+}
+
+# clocks and scan enables of the new flops
+# Each new flop is clocked from the leaf clock net of the register file
+# flop nearest to it and takes that flop's scan enable net. A leaf takes
+# at most three spare flops, ECO 2's included, so that no leaf driver's
+# slew or the leaf's skew moves much.
+set regfile_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_regfile.* [$inst getName]] && [string match SDFH* [master_of $inst]]} {
+    lappend regfile_flops $inst
+  }
+}
+set leaf_loads {}
+foreach inst [$block getInsts] {
+  if {[string match spare_c*_flop* [$inst getName]] && [[output_iterm $inst] getNet] ne "NULL"} {
+    dict incr leaf_loads [[pin_net $inst CLK] getName]
+  }
+}
+
+proc nearest_flop {inst} {
+  global regfile_flops leaf_loads
+  lassign [$inst getLocation] x y
+  set best NULL
+  foreach flop $regfile_flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {![string match *leaf_clk_regfile $leaf]} continue
+    if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 3} continue
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco3: no register file leaf has room for another flop"
+  }
+  return $best
+}
+
+set flop_insts {}
+proc new_flop {name point data} {
+  global block flop_insts leaf_loads
+  set flop [take flop $point]
+  set neighbour [nearest_flop $flop]
+  dict incr leaf_loads [[pin_net $neighbour CLK] getName]
+  set output [odb::dbNet_create $block eco3_$name]
+  attach [$flop findITerm D] $data
+  attach [$flop findITerm QN] $output
+  attach [$flop findITerm CLK] [pin_net $neighbour CLK]
+  attach [$flop findITerm SE] [pin_net $neighbour SE]
+  lappend flop_insts [list $name $flop $neighbour]
+  return $output
+}
+
+# FRAMES filter
+# Each synchronizer's second flop gives QN = ~frames_sync. frames_last
+# takes that net, so its QN is the previous sample, and XOR2 of the two is
+# high when the bit has not changed. frames_stable keeps QN = ~frames_stable,
+# the polarity of the net that it replaces at the Gray decode, and loads
+# ~(equal ? ~sync : ~stable) from an AO22 and an inverter.
+set sync_flops {}
+set sync_nets {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set matches {}
+  foreach inst $status_flops {
+    if {[string match "u_regfile.gen_sync_frames\\\[$bit\\\].u_sync.q\$*" [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "eco3: [llength $matches] second synchronizer flops for frames bit $bit"
+  }
+  set flop [lindex $matches 0]
+  lappend sync_flops $flop
+  lappend sync_nets [pin_net $flop QN]
+}
+
+# The loads that move to frames_stable: every load of the synchronizer's
+# QN but scan inputs. A repeater there would hide where its loads belong.
+set moved_loads {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set loads {}
+  foreach iterm [[lindex $sync_nets $bit] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} continue
+    if {[is_repeater $inst]} {
+      error "eco3: frames bit $bit reaches [$inst getName] ([master_of $inst]) behind its synchronizer"
+    }
+    lappend loads $iterm
+  }
+  if {![llength $loads]} {
+    error "eco3: frames bit $bit has no load behind its synchronizer"
+  }
+  lappend moved_loads $loads
+}
+
+set last_nets {}
+set not_equal {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set sync_net [lindex $sync_nets $bit]
+  set point [location_um [lindex $sync_flops $bit]]
+  set last [new_flop frames_last$bit $point $sync_net]
+  lappend last_nets $last
+  set same [gate xor $point frames_same$bit [list A $sync_net B $last]]
+  lappend not_equal [gate inv $point frames_changed$bit [list A $same]]
+}
+
+# equal = AND of the eight bits: NOR of pairs of changed bits, NAND of
+# pairs of those, and a NOR of the two halves
+set centre {0 0}
+foreach flop $sync_flops {
+  lassign [location_um $flop] x y
+  set centre [list [expr {[lindex $centre 0] + $x / 8.0}] [expr {[lindex $centre 1] + $y / 8.0}]]
+}
+set pairs {}
+for {set bit 0} {$bit < 8} {incr bit 2} {
+  lappend pairs [gate nor $centre frames_same_pair$bit [list A [lindex $not_equal $bit] B [lindex $not_equal [expr {$bit + 1}]]]]
+}
+set half_low [gate nand $centre frames_changed_low [list A [lindex $pairs 0] B [lindex $pairs 1]]]
+set half_high [gate nand $centre frames_changed_high [list A [lindex $pairs 2] B [lindex $pairs 3]]]
+set equal [gate nor $centre frames_equal [list A $half_low B $half_high]]
+set differ [gate inv $centre frames_differ [list A $equal]]
+
+# Each of equal and differ reaches the eight AO22 through two buffers
+set stable_nets {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set sync_net [lindex $sync_nets $bit]
+  set point [location_um [lindex $sync_flops $bit]]
+  if {$bit % 4 == 0} {
+    set equal_copy [gate buf $centre frames_equal_copy$bit [list A $equal]]
+    set differ_copy [gate buf $centre frames_differ_copy$bit [list A $differ]]
+  }
+  set stable [odb::dbNet_create $block eco3_frames_stable$bit]
+  set next_low [gate ao22 $point frames_next_low$bit [list A1 $equal_copy A2 $sync_net B1 $differ_copy B2 $stable]]
+  set next [gate inv $point frames_next$bit [list A $next_low]]
+  set flop [take flop $point]
+  set neighbour [nearest_flop $flop]
+  dict incr leaf_loads [[pin_net $neighbour CLK] getName]
+  attach [$flop findITerm D] $next
+  attach [$flop findITerm QN] $stable
+  attach [$flop findITerm CLK] [pin_net $neighbour CLK]
+  attach [$flop findITerm SE] [pin_net $neighbour SE]
+  lappend flop_insts [list frames_stable$bit $flop $neighbour]
+  lappend stable_nets $stable
+  foreach iterm [lindex $moved_loads $bit] {
+    attach $iterm $stable
+  }
+}
+
+# chains
+# Group A's only top chain (bit 162) holds 209 flops, 9.4% above the
+# shortest chain of the block, so the sixteen new flops cannot join it.
+# Each goes instead at the end of a chain of partition 0 or 3 (group A,
+# 202 or 203 flops), between the partition's scan_out pin and the top's
+# scan_out port, which is wired through buffers only. A flop cuts the
+# buffer path of the chain that passes nearest to it, at the buffer input
+# nearest to it.
+set paths {}
+foreach {partition first} {u_part0 0 u_part3 81} {
+  for {set bit $first} {$bit < $first + 27} {incr bit} {
+    set port [$block findBTerm "scan_out\[$bit\]"]
+    if {$port eq "NULL"} {
+      error "eco3: no port scan_out\[$bit\]"
+    }
+    set net [$port getNet]
+    set buffers {}
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        error "eco3: scan_out\[$bit\] traces to [$net getName], which has no driver"
+      }
+      set inst [$driver getInst]
+      if {[$inst getName] eq $partition} break
+      if {![is_repeater $inst]} {
+        error "eco3: scan_out\[$bit\] is driven through [$inst getName] ([master_of $inst]), not buffers alone"
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+        error "eco3: the path of scan_out\[$bit\] branches at [$net getName]"
+      }
+      lappend buffers $inst
+      set net [pin_net $inst A]
+    }
+    if {![llength $buffers]} {
+      error "eco3: scan_out\[$bit\] has no buffer between $partition and the port"
+    }
+    dict set paths $bit [list $partition [[$driver getMTerm] getName] $buffers]
+  }
+}
+
+set tails {}
+foreach entry $flop_insts {
+  lassign $entry name flop
+  lassign [$flop getLocation] x y
+  set best ""
+  dict for {bit path} $paths {
+    if {[dict exists $tails $bit]} continue
+    foreach buffer [lindex $path 2] {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $bit $buffer $distance]
+      }
+    }
+  }
+  lassign $best bit buffer distance
+  set link [$buffer findITerm A]
+  attach [$flop findITerm SI] [$link getNet]
+  attach $link [pin_net $flop QN]
+  dict set tails $bit [list $name $flop $buffer [expr {double($distance) / $dbu}]]
+}
+
+# the chain report, with the block chains that now end in a top flop
+set report_file [file join [file dirname $::env(ECO_START)] reports scan_chains.rpt]
+set handle [open $report_file]
+set report_text [string trimright [read $handle] \n]
+close $handle
+regexp {scan flops (\d+)} $report_text -> flop_total
+regsub {scan flops \d+} $report_text "scan flops [expr {$flop_total + [llength $flop_insts]}]" report_text
+append report_text "\n\nblock chains that end in a top flop: [dict size $tails]\n"
+append report_text [format "%5s %-8s %-14s %s\n" port block pin flop]
+foreach bit [lsort -integer [dict keys $tails]] {
+  lassign [dict get $paths $bit] partition pin
+  lassign [dict get $tails $bit] name flop
+  append report_text [format "%5d %-8s %-14s %s\n" $bit $partition $pin [$flop getName]]
+}
+set handle [open $reports/scan_chains.rpt w]
+puts -nonewline $handle $report_text
+close $handle
+
+# changed nets lose their wires and get global routes
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [dict get $changed_nets $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco3_congestion.rpt
+
+set handle [open $reports/eco3_rewire.rpt w]
+puts $handle "start database $::env(ECO_START)"
+puts $handle "spare gates used $gate_count"
+puts $handle "spare flops used [llength $flop_insts]"
+puts $handle "cells added 0, removed 0, moved 0"
+puts $handle "nets with new pins [dict size $changed_nets]"
+puts $handle "fabric reset inputs tied: [llength $tie_report]"
+puts $handle "block chains that end in a top flop: [dict size $tails]"
+puts $handle "ties (pin, value once released, net):"
+puts $handle [join $tie_report \n]
+puts $handle "flops:"
+foreach entry $flop_insts {
+  lassign $entry name flop neighbour
+  puts $handle [format "  %-16s %-18s clock %s, scan enable %s (as %s)" $name [$flop getName] \
+    [[pin_net $flop CLK] getName] [[pin_net $flop SE] getName] [$neighbour getName]]
+}
+puts $handle "chain tails:"
+foreach bit [lsort -integer [dict keys $tails]] {
+  lassign [dict get $tails $bit] name flop buffer distance
+  puts $handle [format "  scan_out\[%d\] %-16s before %s, %.1f um away" $bit $name [$buffer getName] $distance]
+}
+puts $handle "spare cells used:"
+foreach inst $used {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+    }
+  }
+  puts $handle "  [$inst getName] [master_of $inst] [join $pins { }]"
+}
+puts $handle "nets with new pins:"
+foreach name [lsort [dict keys $changed_nets]] {
+  puts $handle "  $name"
+}
+close $handle
+puts [exec head -9 $reports/eco3_rewire.rpt]
+
+write_db $out_dir/5_1_patch.odb
