@@ -242,15 +242,15 @@ bytes. Releases before 2.1 have no ``SCRATCH``.
      - read
      -
      - ``core_reset``: 1 from the fall of ``rst_core_n`` until its
-       synchronizer releases (synchronized). It reads 0 while the core
-       reloads its set afterwards, which ``smp_ready`` shows.
+       synchronizer releases, each seen within 3 ``clk_fabric`` cycles.
+       The core then reloads its set, which ``smp_ready`` shows, so this
+       bit can read 0 before ``smp_ready`` rises.
    * -
      -
      - 2
      - read
      -
      - ``idle``: no sample or LLR is held anywhere in the core
-       (synchronized)
    * -
      -
      - 5:4
@@ -264,14 +264,16 @@ bytes. Releases before 2.1 have no ``SCRATCH``.
      - 8
      - write 1 to clear
      - 0
-     - ``format_error``: a tag was out of place (see Sample beat)
+     - ``format_error``: a tag was out of place (see Sample beat). It is
+       set within 3 ``clk_core`` and 5 ``clk_fabric`` cycles after the
+       beat leaves the distributor.
    * -
      -
      - 9
      - read
      - 0
      - ``overflow``: a partition's input queue took a transfer with no
-       entry free since the last core reset (synchronized). It can only
+       entry free since the last core reset. It can only
        follow a fault in the top's credit count.
    * - 0x08
      - ``SCALE``
@@ -309,8 +311,7 @@ bytes. Releases before 2.1 have no ``SCRATCH``.
      - read
      - 0
      - frames whose last LLR beat has left since the last core reset,
-       modulo 256 (synchronized from the core, so it lags by a few
-       cycles). A fabric reset alone does not clear it.
+       modulo 256
    * - 0x20
      - ``SCRATCH``
      - 7:0
@@ -319,13 +320,26 @@ bytes. Releases before 2.1 have no ``SCRATCH``.
      - free for software, no effect on the block; reset with the fabric
        reset, written through byte lane 0 only
 
+``STATUS.core_reset``, ``idle``, ``pass`` and ``overflow`` and ``FRAMES``
+come from the core through synchronizers on ``clk_fabric``. They follow
+the core within 4 ``clk_core`` and 5 ``clk_fabric`` cycles, and their
+reset column gives the value after a core reset. A fabric reset alone
+keeps them, so the first transfer after it reads the core's state. Around
+a core reset a read of ``FRAMES`` returns the count before the reset or 0.
+In releases before 2.2 a fabric reset clears these fields until their
+synchronizers refill, and a read of ``FRAMES`` in the fabric cycle in which
+a core reset clears it can return another count.
+
 Configuration
 ~~~~~~~~~~~~~
 
 Software writes ``SCALE`` and the taps, writes 1 to ``CTRL.commit``, and
 polls ``STATUS.pending`` until it reads 0. Every frame whose first beat is
 sent after that uses the new set. A frame already started keeps its set to
-the end. ``STATUS.pending`` can stay 1 while the first beat of a frame sent
+the end. ``STATUS.pending`` reads 0 within 4 ``clk_core`` and 6
+``clk_fabric`` cycles after the commit's data phase when no first beat
+waits in the distributor and no earlier commit or reload is still
+crossing. It can stay 1 while the first beat of a frame sent
 earlier waits, for example while ``llr_ready`` is low and the partitions
 are full.
 

@@ -245,6 +245,23 @@ A full slot may hold windows of two frames, and each recursion uses the
 configuration set of its own window. Backpressure stops a partition at slot
 boundaries only.
 
+The time from a frame's last sample beat to its last LLR beat follows from
+this schedule. With ``llr_ready`` high, the last window's beats are in its
+partition's sample buffer 4 cycles after the last beat is accepted (port,
+spine and input registers, then the two half-beat writes), after up to 7
+more cycles in the input queue. The slot-start register adds one cycle, and
+the window waits up to 63 cycles for a slot boundary. Its forward slot takes
+64 cycles, and the backward-only slot that the frame-end marker starts then
+brings the last beat out 87 cycles later: 67 cycles of sample reads and
+backward steps, 7 of branch metric and LLR pipeline, one reorder write, 9
+for eight beats on four collector credits, and 3 through the collector
+queue and the output register. That is 156 + q + w cycles, with q the queue
+wait and w the boundary wait, at most 226. A one-window frame into an idle
+block takes 156 cycles, and eight beats sent back to back 163. For longer
+frames no bound follows from the schedule alone, because a partition may
+still hold older windows, each of which takes a slot, and the collector
+returns windows in stream order.
+
 Read schedule
 ~~~~~~~~~~~~~
 
@@ -485,8 +502,9 @@ Scan
 Chains are placement-ordered, at most 800 flops, and within 10% of each
 other across the whole block. No chain crosses a group, so no chain
 crossing becomes a hold path. Partition chains end on partition pins and
-join the top's scan ports through buffers only. In shift the SRAM enables
-are held off and every clock gate is forced on by ``scan_en``. ASAP7 scan
+join the top's scan ports through buffers, in release 2.2 sixteen of them
+through one top flop of the same group as well (below). In shift the SRAM
+enables are held off and every clock gate is forced on by ``scan_en``. ASAP7 scan
 flops have no asynchronous reset, so the RTL uses synchronous resets
 except in the reset synchronizers. The non-scan flops are the shift clock
 counter and the reset synchronizers, which test mode bypasses from the
@@ -498,7 +516,12 @@ C, and a partition 5,462. A chain of group A cannot be longer than 200, so
 every chain must be at most 1.1 x 200. That gives one chain in group A,
 three in B (191 and 192 flops), ten in C (194 and 195) and 27 in each
 partition (202 and 203), 176 chains from 191 to 203 flops. The partition
-can grow by 3.3% before it needs a 28th chain. The scan ports are
+can grow by 3.3% before it needs a 28th chain. Release 2.1 adds nine
+register file flops to chain 162 (209 flops, 9.4% above the shortest), so
+release 2.2's sixteen new flops of the ``FRAMES`` filter cannot join it.
+Each ends one chain of partition 0 or 3, also group A, between the
+partition's ``scan_out`` pin and the top's port, so sixteen of those chains
+hold 203 or 204 flops. The scan ports are
 therefore 27 wide at the partition and 176 at the top: partition ``p``
 takes top bits ``27p`` to ``27p+26``, and the top's own chains bits 162
 (A), 163 to 165 (B) and 166 to 175 (C).
@@ -531,7 +554,9 @@ reset synchronously.
      - register file to its reset values, fabric side of the crossing; an
        automatic commit of the reset values follows
      - the core and its traffic; the committed data held for the crossing
-       (no reset), so a capture in flight reads a whole set
+       (no reset), so a capture in flight reads a whole set; the status
+       synchronizers and filters (no reset), which hold the core's state
+       when the reset ends
      - 16 ``clk_fabric`` cycles
    * - both
      - everything
@@ -544,7 +569,8 @@ pipelines, which clear at the first edge. The fabric reset's length covers
 the configuration handshake: the request falls at the first fabric edge,
 takes three core cycles to be seen, and any capture and acknowledge already
 under way completes and returns in under six more fabric cycles. Both
-clocks must run during a reset.
+clocks must run during a reset, which also refills the status
+synchronizers and filters from the core within five fabric cycles.
 
 While the core is in reset ``smp_ready`` and ``llr_valid`` are low, gated
 by the synchronizer's output so that they fall as soon as the pin asserts.
