@@ -343,3 +343,100 @@ writes the start's wire back on the rest. ``signoff/eco2.toml`` judges
 the result against the spare top, keeping ``base_layers``, ports, pins,
 pin order and outline, with cells added, moved and removed at 0 and the
 nets rerouted at most 160 (its derivation is in the configuration).
+
+ECO 3: status crossings
+=======================
+
+ECO 3 mends two faults of the register file's status crossings in release
+2.1. Both are status only, and no LLR is affected:
+
+- Every status synchronizer and the pass filter took the fabric reset, so
+  after a fabric reset they restarted at 0 and were first loaded at the
+  edge that samples the first transfer allowed. That read returned 0 for
+  ``FRAMES`` and for ``STATUS.idle``, ``pass``, ``overflow`` and
+  ``core_reset``, and ``core_reset`` read 0 for two fabric cycles while
+  the core was still in reset. That signal also masks the error toggle's
+  return to 0 in a core reset.
+- ``FRAMES`` crossed as a Gray code with no filter. A core reset clears all
+  eight bits on one core edge, and each bit reaches its synchronizer over
+  its own wire, so a fabric edge between their arrivals took a mix: from 85
+  (Gray 0x7F) a read could return 127, or 31 as the register file's bench
+  shows.
+
+``eco3.patch`` applies after ``eco1.patch`` and ``eco2.patch``, all with
+``--fuzz=0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``rtl/top/bcjr_regfile.v``
+     - The status synchronizers and the pass filter have no reset. Both
+       clocks run through a fabric reset, so they hold the core's state
+       when it ends. ``FRAMES`` gets the pass number's filter: a value is
+       taken only after two equal fabric samples (``frames_last``,
+       ``frames_stable``), and the Gray decode reads the filtered value.
+   * - ``tb/bcjr_tb.sv``
+     - New test ``status_after_fabric_reset``.
+   * - ``designs/bcjr_top.json``, ``designs/bcjr_part.json``
+     - The ``fabric_reset`` run becomes
+       ``+test=fabric_reset,status_after_fabric_reset``.
+   * - ``doc/verification.rst``
+     - The ``fabric_reset`` run's row names the new test.
+
+``status_after_fabric_reset`` sends five one-window frames (one with a
+misplaced frame-end tag), resets the fabric side for its minimum length and
+reads ``FRAMES`` and ``STATUS`` from the first transfer that gets OKAY, its
+address phase at the third ``clk_fabric`` edge after the release, in both
+orders and at another fabric phase. ``FRAMES`` must read 5 and ``STATUS``
+the core's idle and pass with pending and format_error cleared. A third
+fabric reset ends while the core is in reset, and the first read must show
+``core_reset``. The top bench cannot show the mixed count, because the RTL
+changes every bit in the same time step and a bench may not reach inside
+the design. ``tests/eco3/frames_tb.v`` therefore drives the register file
+alone, with each ``frames_gray`` bit delayed by its own amount up to
+1.9 ns, counts to 85 and clears the count at 40 phases of ``clk_fabric``,
+reading ``FRAMES`` in every fabric cycle. Every read must be 85 or 0, and
+every count on the way must be read in order.
+
+``make check-eco3-status`` (``tests/eco3/check_eco3.sh``) runs both on the
+triply patched copy, where they pass, and on release 2.1's copy, where
+they fail: ``FRAMES reads 0, expected 5`` for the first, and ``FRAMES
+reads 31 around a core reset 150 ps after a fabric edge, expected 85 or
+0`` for the second. ``make ci-eco3`` runs the ``eco3`` configuration's
+lock, design and bench checks on the copy.
+
+Physical stage
+--------------
+
+``make eco3`` (``flow/eco3/rewire.tcl``) works on ECO 2's routed top in
+metal only, as ECO 2 did on the spare base:
+
+- The fabric reset's nets are found from ``rst_fabric_n`` through the test
+  mode bypass (an AO21, high once released, and an AOI21, low), with every
+  buffer and inverter behind them. In the cone of each of the 30 status
+  flops, every input on such a net is tied to the value that the net has
+  once released: a low to the nearest cluster's tie net, a high to a spare
+  inverter on that net, four pins at most to one. A tied gate must reach no
+  register but the status flops, or the stage stops.
+- The filter takes sixteen spare flops and about 45 spare gates: an XOR2 a
+  bit that compares each synchronizer output with ``frames_last``, the
+  AND of the eight results from NOR2 and NAND2 gates, and an AO22 and an
+  inverter a bit for ``frames_stable``. Each new flop keeps the polarity
+  of the net that it replaces, so the Gray decode's gates move from the
+  synchronizer's output to ``frames_stable`` unchanged.
+- Group A's only top chain (bit 162) holds 209 flops, 9.4% above the
+  shortest chain, so sixteen more would put it at 17.8%. Each new flop goes
+  instead at the end of a chain of partition 0 or 3, also group A, between
+  the partition's ``scan_out`` pin and the top's port, cutting the buffer
+  path that passes nearest to it. Those chains then hold 203 or 204 flops.
+  The chain report gains a table of these chain ends, which the chain check
+  and the top shift simulation read.
+
+The spare stage's routing session routes only the changed nets, the keep
+stage writes the start's wire back on every other net, and
+``signoff/eco3.toml`` judges the result against ECO 2's top with
+``base_layers``, ports, pins, pin order and outline kept and cells added,
+moved and removed at 0. ``make eco3-timing`` times ECO 2 and ECO 3 in one
+session a mode and corner (``flow/eco3/timing.tcl``).

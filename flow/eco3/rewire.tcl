@@ -122,13 +122,16 @@ while {[llength $roots]} {
 }
 
 # status registers that lose the fabric reset
-# Both flops of each status synchronizer and the pass filter. The core
-# side's source flops take the synchronizers' d names and stay as they are.
+# Both flops of each status synchronizer and the pass filter. Synthesis
+# names the second flop of a single-bit synchronizer after its output
+# (u_regfile.core_reset_sync), and the core side's source flops take the
+# synchronizers' d names and stay as they are.
 set status_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match SDFH* [master_of $inst]]} continue
-  if {[regexp {^u_regfile\.(u_sync_(core_reset|idle|overflow)|gen_sync_(pass|frames)\[\d\]\.u_sync)\.(meta|q)\$} $name] ||
+  if {[regexp {^u_regfile\.(u_sync_(core_reset|idle|overflow)\.meta|gen_sync_(pass|frames)\[\d\]\.u_sync\.(meta|q))\$} $name] ||
+      [regexp {^u_regfile\.(core_reset_sync|core_idle_sync|overflow_sync)\$} $name] ||
       [regexp {^u_regfile\.pass_(last|stable)\[\d\]\$} $name]} {
     lappend status_flops $inst
   }

@@ -86,7 +86,7 @@ foreach entry $flops {
   lassign $entry role inst
   lappend si_pins [get_pins $inst/SI]
 }
-set status_pins [get_pins -quiet {u_regfile.u_sync_*.meta$*/D u_regfile.u_sync_*.q$*/D u_regfile.gen_sync_*.u_sync.meta$*/D u_regfile.gen_sync_*.u_sync.q$*/D u_regfile.pass_*/D}]
+set status_pins [get_pins -quiet {u_regfile.u_sync_*.meta$*/D u_regfile.*_sync$*/D u_regfile.gen_sync_*.u_sync.meta$*/D u_regfile.gen_sync_*.u_sync.q$*/D u_regfile.pass_*/D}]
 set rows [list \
   "every endpoint" {} \
   "into the sixteen flops (D)" [list -to $d_pins] \
