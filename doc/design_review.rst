@@ -1,13 +1,14 @@
 siena-bcjr design review
 ========================
 
-The plan was reviewed four times. The first two reviews came before
+The plan was reviewed five times. The first two reviews came before
 design work, each by reviewers who had only the requirements and the plan
 and worked concrete cases through it. The third read the plan of the
 1,000 MHz grade against its limits and budgets, and the fourth the plan of
 the spare cells and ECO 2 against the released register file, ECO 1's
-patch and the scan plan. The table keeps every
-fault that they could show, with the fix now in the siena-bcjr
+patch and the scan plan, and the fifth ECO 3's patch and metal-only stage
+against release 2.1's spares, scan chains and documents. The table keeps
+every fault that they could show, with the fix now in the siena-bcjr
 specification and the test or run that covers it. Runs named ``tb:NAME``
 are testbench runs (``+test=NAME``), and the others are the project's own
 scripts and sign-off checks.
@@ -258,3 +259,47 @@ scripts and sign-off checks.
        the partition reads 52.44%.
      - own utilization check on the spare partition
        (``check-utilization-spare``, 51.55 to 52.45%)
+   * - E1
+     - The database escapes the brackets of instance names
+       (``u_regfile.gen_sync_frames\[0\].u_sync.q$...``), and synthesis
+       names the second flop of a single-bit synchronizer after its output
+       (``u_regfile.core_reset_sync``), so ECO 3's stage found 3 status
+       flops of 30 and stopped.
+     - serious
+     - The stage matches plain names and the three output names, and
+       still stops unless it finds exactly 30.
+     - ECO 3's stage on ECO 2's database (the count in
+       ``reports/eco3_rewire.rpt``)
+   * - E2
+     - After ECO 2 the west clusters hold 7 AO22 for 8 bits, 16 INVx1 and
+       2 NAND2, so a gate-by-gate plan spread the filter from x = 4 to
+       104 um, with a NOR2xp33 driving about 104 um of wire (about 800 ps
+       of slew at SS against 320 ps).
+     - serious
+     - Each bit's inverter after its AO22 is a spare XOR2 with one input
+       high, the AND tree's NOR2 and NAND2 sit together in the middle of
+       the bits with inverters and buffers driving the long wires, the
+       bits take cells west first, and the stage stops on any net over
+       25 um driven by an xp33 or xp5 gate.
+     - the stage's reach table; ``make eco3-timing`` and sign-off's
+       electrical check on ECO 3's database
+   * - E3
+     - A core reset one core cycle after a frame ends clears a count that
+       lasted less than two fabric samples, so the filter never takes it:
+       reads go 84, then 0, never 85, against the interface's "the count
+       before the reset or 0".
+     - minor
+     - The interface says that a count lasting less than two fabric
+       cycles may not be shown, and that a read never returns a mix.
+     - the register file's bench (``tests/eco3/frames_tb.v``) checks old
+       or 0 at resets well after a frame; the case of a reset one core
+       cycle after a frame is not in it yet
+   * - E4
+     - The integration notes say that a fabric reset returns the register
+       file to its reset values and give 202 or 203 flops for every chain
+       of partitions 0 and 3.
+     - minor
+     - A release 2.2 section gives the reset behaviour, the sixteen chains
+       with a top flop at their ends and the spares used, once ECO 3's
+       layout exists.
+     - the documents against ECO 3's rewire and chain reports

@@ -325,7 +325,10 @@ come from the core through synchronizers on ``clk_fabric``. They follow
 the core within 4 ``clk_core`` and 5 ``clk_fabric`` cycles, and their
 reset column gives the value after a core reset. A fabric reset alone
 keeps them, so the first transfer after it reads the core's state. Around
-a core reset a read of ``FRAMES`` returns the count before the reset or 0.
+a core reset a read of ``FRAMES`` returns a count that the block reached
+or 0, never a mix of two counts. A count that lasts less than two fabric
+cycles, such as one that a core reset clears one core cycle after the
+frame ended, may not be shown, and the read returns the count before it.
 In releases before 2.2 a fabric reset clears these fields until their
 synchronizers refill, and a read of ``FRAMES`` in the fabric cycle in which
 a core reset clears it can return another count.

@@ -112,7 +112,7 @@ ECO3_PART_DIR = $(patsubst %/,%,$(dir $(ECO3_BLOCK_VIEWS)))
 ECO3_PART_REPORT ?= $(SPARE_PART_REPORT)
 ECO3_CHECKS := $(BUILD)/eco3_checks
 ECO3_RECORD ?=
-ECO3_OWN_CHECKS := eco3-check-flat eco3-check-scan eco3-check-chains eco3-check-layout check-eco3-status
+ECO3_OWN_CHECKS := eco3-check-flat eco3-check-scan eco3-check-chains eco3-check-layout eco3-check-xprop check-eco3-status
 .PHONY: eco3-signoff $(ECO3_OWN_CHECKS) $(addprefix eco3-verdict-,signoff $(ECO3_OWN_CHECKS))
 
 eco3-signoff: eco3
@@ -134,6 +134,11 @@ eco3-check-flat:
 	  PART_NETLIST=$(ECO3_PART_DIR)/6_final.v PART_SPEF=$(ECO3_PART_DIR)/6_final.spef THREADS=$(THREADS) \
 	  SESSION_THREADS=$(FLAT_SESSION_THREADS) PART_VIEWS=$(ECO3_BLOCK_VIEWS) EXCERPT=$(ECO3_OUT)/reports/eco3_flat_timing.txt \
 	  tests/flat/run_flat.sh $(ECO3_CHECKS)/flat "func shift capture" "SS FF"
+
+# The four-state run on the patched RTL, since ECO 3 takes 30 flops out of
+# the fabric reset, with its planted lost reset
+eco3-check-xprop: $(ECO3_OUT)/src.done
+	cd $(ECO3_OUT)/src && tests/icarus_check.sh xprop tests/xprop/xprop_tb.v xprop_tb tests/xprop/lost_reset.patch XPROP
 
 # SLVT share, hold buffer area and utilization of ECO 3's top
 eco3-check-layout:

@@ -126,9 +126,15 @@ while {[llength $roots]} {
 # names the second flop of a single-bit synchronizer after its output
 # (u_regfile.core_reset_sync), and the core side's source flops take the
 # synchronizers' d names and stay as they are.
+# The database escapes the brackets of instance names, which the patterns
+# below read plain.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
 set status_flops {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [plain_name $inst]
   if {![string match SDFH* [master_of $inst]]} continue
   if {[regexp {^u_regfile\.(u_sync_(core_reset|idle|overflow)\.meta|gen_sync_(pass|frames)\[\d\]\.u_sync\.(meta|q))\$} $name] ||
       [regexp {^u_regfile\.(core_reset_sync|core_idle_sync|overflow_sync)\$} $name] ||
@@ -222,6 +228,9 @@ foreach inst [$block getInsts] {
   if {[[output_iterm $inst] getNet] ne "NULL"} continue
   dict lappend free $role $inst
 }
+if {![dict size $tie_nets]} {
+  error "eco3: the start database has no spare clusters"
+}
 set used {}
 set changed_nets {}
 set gate_count 0
@@ -296,28 +305,30 @@ proc nearest_cluster {point} {
 # A low goes to the nearest cluster's tie net. A high comes from a spare
 # inverter on that net, one for at most four pins, so that no tie wire is
 # long.
-set tie_report {}
 set high_nets {}
+proc high_net {point} {
+  global high_nets tie_nets
+  set cluster [nearest_cluster $point]
+  for {set index 0} {$index < [llength $high_nets]} {incr index} {
+    lassign [lindex $high_nets $index] net high_cluster count
+    if {$high_cluster eq $cluster && $count < 4} {
+      lset high_nets $index [list $net $high_cluster [expr {$count + 1}]]
+      return $net
+    }
+  }
+  set net [gate inv $point tie_high[llength $high_nets] [list A [dict get $tie_nets $cluster]]]
+  lappend high_nets [list $net $cluster 1]
+  return $net
+}
+
+set tie_report {}
 foreach key [lsort [dict keys $ties]] {
   lassign [dict get $ties $key] iterm value
   set point [location_um [$iterm getInst]]
-  set cluster [nearest_cluster $point]
   if {$value == 0} {
-    set net [dict get $tie_nets $cluster]
+    set net [dict get $tie_nets [nearest_cluster $point]]
   } else {
-    set net ""
-    for {set index 0} {$index < [llength $high_nets]} {incr index} {
-      lassign [lindex $high_nets $index] high_net high_cluster count
-      if {$high_cluster eq $cluster && $count < 4} {
-        set net $high_net
-        lset high_nets $index [list $high_net $high_cluster [expr {$count + 1}]]
-        break
-      }
-    }
-    if {$net eq ""} {
-      set net [gate inv $point tie_high[llength $high_nets] [list A [dict get $tie_nets $cluster]]]
-      lappend high_nets [list $net $cluster 1]
-    }
+    set net [high_net $point]
   }
   attach $iterm $net
   lappend tie_report [format "  %-48s %d  %s" $key $value [$net getName]]
@@ -383,12 +394,17 @@ proc new_flop {name point data} {
 # high when the bit has not changed. frames_stable keeps QN = ~frames_stable,
 # the polarity of the net that it replaces at the Gray decode, and loads
 # ~(equal ? ~sync : ~stable) from an AO22 and an inverter.
+#
+# ECO 2 took most inverters, AO22 and NAND2 of the west clusters, so each
+# bit's inverter after its AO22 is a spare XOR2 with one input high, and the
+# NOR2 and NAND2 of the AND tree sit together in the middle of the bits,
+# where only inverters and buffers drive the long wires to and from them.
 set sync_flops {}
 set sync_nets {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set matches {}
   foreach inst $status_flops {
-    if {[string match "u_regfile.gen_sync_frames\\\[$bit\\\].u_sync.q\$*" [$inst getName]]} {
+    if {[string match "u_regfile.gen_sync_frames\\\[$bit\\\].u_sync.q\$*" [plain_name $inst]]} {
       lappend matches $inst
     }
   }
@@ -420,15 +436,20 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lappend moved_loads $loads
 }
 
-set last_nets {}
-set not_equal {}
-for {set bit 0} {$bit < 8} {incr bit} {
+# Bits in order of their synchronizer's x, west first, so that the east
+# bits take the cells that remain further east.
+set order [lsort -integer -index 1 [lmap bit {0 1 2 3 4 5 6 7} {list $bit [lindex [[lindex $sync_flops $bit] getLocation] 0]}]]
+set order [lmap entry $order {lindex $entry 0}]
+
+set last_nets [lrepeat 8 {}]
+set not_equal [lrepeat 8 {}]
+foreach bit $order {
   set sync_net [lindex $sync_nets $bit]
   set point [location_um [lindex $sync_flops $bit]]
   set last [new_flop frames_last$bit $point $sync_net]
-  lappend last_nets $last
+  lset last_nets $bit $last
   set same [gate xor $point frames_same$bit [list A $sync_net B $last]]
-  lappend not_equal [gate inv $point frames_changed$bit [list A $same]]
+  lset not_equal $bit [gate inv $point frames_changed$bit [list A $same]]
 }
 
 # equal = AND of the eight bits: NOR of pairs of changed bits, NAND of
@@ -446,19 +467,24 @@ set half_low [gate nand $centre frames_changed_low [list A [lindex $pairs 0] B [
 set half_high [gate nand $centre frames_changed_high [list A [lindex $pairs 2] B [lindex $pairs 3]]]
 set equal [gate nor $centre frames_equal [list A $half_low B $half_high]]
 set differ [gate inv $centre frames_differ [list A $equal]]
+set equal_copies [list [gate buf $centre frames_equal_copy0 [list A $equal]] [gate buf $centre frames_equal_copy1 [list A $equal]]]
+set differ_copies [list [gate buf $centre frames_differ_copy0 [list A $differ]] [gate buf $centre frames_differ_copy1 [list A $differ]]]
 
-# Each of equal and differ reaches the eight AO22 through two buffers
-set stable_nets {}
-for {set bit 0} {$bit < 8} {incr bit} {
+# Each copy serves the four bits on its side of the middle
+set stable_nets [lrepeat 8 {}]
+foreach bit $order {
+  set stable [odb::dbNet_create $block eco3_frames_stable$bit]
+  lset stable_nets $bit $stable
+}
+set index 0
+foreach bit $order {
   set sync_net [lindex $sync_nets $bit]
   set point [location_um [lindex $sync_flops $bit]]
-  if {$bit % 4 == 0} {
-    set equal_copy [gate buf $centre frames_equal_copy$bit [list A $equal]]
-    set differ_copy [gate buf $centre frames_differ_copy$bit [list A $differ]]
-  }
-  set stable [odb::dbNet_create $block eco3_frames_stable$bit]
-  set next_low [gate ao22 $point frames_next_low$bit [list A1 $equal_copy A2 $sync_net B1 $differ_copy B2 $stable]]
-  set next [gate inv $point frames_next$bit [list A $next_low]]
+  set side [expr {$index < 4 ? 0 : 1}]
+  incr index
+  set stable [lindex $stable_nets $bit]
+  set next_low [gate ao22 $point frames_next_low$bit [list A1 [lindex $equal_copies $side] A2 $sync_net B1 [lindex $differ_copies $side] B2 $stable]]
+  set next [gate xor $point frames_next$bit [list A $next_low B [high_net $point]]]
   set flop [take flop $point]
   set neighbour [nearest_flop $flop]
   dict incr leaf_loads [[pin_net $neighbour CLK] getName]
@@ -467,9 +493,36 @@ for {set bit 0} {$bit < 8} {incr bit} {
   attach [$flop findITerm CLK] [pin_net $neighbour CLK]
   attach [$flop findITerm SE] [pin_net $neighbour SE]
   lappend flop_insts [list frames_stable$bit $flop $neighbour]
-  lappend stable_nets $stable
   foreach iterm [lindex $moved_loads $bit] {
     attach $iterm $stable
+  }
+}
+
+# reach of every new net, with the weak gates held to short wires
+set weak_long {}
+set reach_report {}
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [dict get $changed_nets $name]
+  if {![string match eco3_* $name]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set reach [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set master [master_of [$driver getInst]]
+  lappend reach_report [format "  %-32s %-22s %3d pins %7.1f um" $name $master [llength [$net getITerms]] $reach]
+  if {[regexp {xp(33|5)_} $master] && $reach > 25.0} {
+    lappend weak_long "$name ($master, [format %.1f $reach] um)"
   }
 }
 
@@ -583,6 +636,12 @@ foreach bit [lsort -integer [dict keys $tails]] {
   lassign [dict get $tails $bit] name flop buffer distance
   puts $handle [format "  scan_out\[%d\] %-16s before %s, %.1f um away" $bit $name [$buffer getName] $distance]
 }
+puts $handle "reach of the new nets (pin box half perimeter):"
+puts $handle [join $reach_report \n]
+puts $handle "weak gates on nets over 25 um: [llength $weak_long]"
+foreach entry $weak_long {
+  puts $handle "  $entry"
+}
 puts $handle "spare cells used:"
 foreach inst $used {
   set pins {}
@@ -600,5 +659,8 @@ foreach name [lsort [dict keys $changed_nets]] {
 }
 close $handle
 puts [exec head -9 $reports/eco3_rewire.rpt]
+if {[llength $weak_long]} {
+  error "eco3: [llength $weak_long] nets over 25 um on an xp33 or xp5 gate, see $reports/eco3_rewire.rpt"
+}
 
 write_db $out_dir/5_1_patch.odb
