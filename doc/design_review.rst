@@ -291,9 +291,13 @@ scripts and sign-off checks.
      - minor
      - The interface says that a count lasting less than two fabric
        cycles may not be shown, and that a read never returns a mix.
-     - the register file's bench (``tests/eco3/frames_tb.v``) checks old
-       or 0 at resets well after a frame; the case of a reset one core
-       cycle after a frame is not in it yet
+     - the register file's bench (``tests/eco3/frames_tb.v``): 120 core
+       resets one to three core cycles after a step from 84, at 40 phases,
+       every read 84, 85 or 0 and never nonzero after 0 (85 read at 0, 1
+       and 11 of the 40 phases); release 2.1's register file fails it
+       with mixed counts (39, 99, 109). The check "never nonzero after 0"
+       cannot fail on release 2.1 with skews under a fabric period, and
+       was seen to fail on a copy whose filter holds during a core reset.
    * - E4
      - The integration notes say that a fabric reset returns the register
        file to its reset values and give 202 or 203 flops for every chain
