@@ -440,3 +440,27 @@ stage writes the start's wire back on every other net, and
 ``base_layers``, ports, pins, pin order and outline kept and cells added,
 moved and removed at 0. ``make eco3-timing`` times ECO 2 and ECO 3 in one
 session a mode and corner (``flow/eco3/timing.tcl``).
+
+Building it on a new machine
+----------------------------
+
+ECO 3 starts from ECO 2's database, so a machine without the earlier
+builds makes releases 1.1, 1.2 and 2.1 first. The partition's spare stage
+and its sign-off run (whose report the top's levels check reads) can go
+beside the top's stages once the partition is final:
+
+.. code-block:: sh
+
+   make -j2 top-final THREADS=8          # release 1.1, both levels
+   make spare-part THREADS=8             # beside the top, once build/bcjr_part is final
+   signoff run signoff/bcjr_part_spare.toml -D spare=build/bcjr_part_spare \
+     -D start=build/bcjr_part -j 5 --out build/signoff/release_part_spare
+   make eco1 THREADS=8                   # release 1.2
+   make spare-top THREADS=8 && make eco2 THREADS=8 && make eco3 THREADS=8
+   make eco3-signoff ECO3_RECORD=--record SIGNOFF_CORES=8
+
+On this machine, with continuous integration and other runs beside it,
+``make -j2 top-final`` took about four hours, of which the partition was
+final after 84 minutes; release 2.1's record gives 36, 33 and 24 minutes
+for ``make eco1``, ``spare-top`` and ``eco2``, and about 70 minutes for a
+top's sign-off run, most of it in ``drc``.
