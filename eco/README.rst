@@ -460,7 +460,8 @@ beside the top's stages once the partition is final:
    make eco3-signoff ECO3_RECORD=--record SIGNOFF_CORES=8
 
 On this machine, with continuous integration and other runs beside it,
-``make -j2 top-final`` took about four hours, of which the partition was
-final after 84 minutes; release 2.1's record gives 36, 33 and 24 minutes
+``make -j2 top-final`` took 5 hours 20 minutes (run frozen-05), of which
+the partition was final after 84 minutes and the top's routing and its
+ECO stage took most of the rest; release 2.1's record gives 36, 33 and 24 minutes
 for ``make eco1``, ``spare-top`` and ``eco2``, and about 70 minutes for a
 top's sign-off run, most of it in ``drc``.

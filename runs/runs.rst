@@ -423,3 +423,12 @@ them has run. Areas are die areas.
      - 0 (sign-off)
      - 111,686
      - ``eco2-03.rst``
+   * - frozen-05
+     - release 1.1 rebuilt in a fresh clone on a new machine: 18 files equal to run frozen-04's digests, SPEFs included; releases 1.2 and 2.1 not rebuilt in the session
+     - as release 1.1
+     - 0
+     - as release 1.1
+     - 0
+     - not run
+     - 111,686
+     - ``frozen-05.rst``
