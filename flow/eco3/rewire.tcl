@@ -256,6 +256,45 @@ proc take {role point} {
   return $best
 }
 
+# Two spares taken together: the free first_role nearest to the point,
+# weighed with weight times the distance to the nearest free second_role,
+# so that the wire between them, which a weak gate drives, stays short.
+# Returns both.
+proc take_pair {first_role second_role point weight} {
+  global free used
+  lassign [um $point] x y
+  set best {}
+  set best_cost 0
+  foreach first [dict get $free $first_role] {
+    lassign [$first getLocation] fx fy
+    set partner NULL
+    set partner_distance 0
+    foreach second [dict get $free $second_role] {
+      if {$second eq $first} continue
+      lassign [$second getLocation] sx sy
+      set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
+      if {$partner eq "NULL" || $distance < $partner_distance} {
+        set partner $second
+        set partner_distance $distance
+      }
+    }
+    if {$partner eq "NULL"} continue
+    set cost [expr {abs($fx - $x) + abs($fy - $y) + $weight * $partner_distance}]
+    if {![llength $best] || $cost < $best_cost} {
+      set best [list $first $partner]
+      set best_cost $cost
+    }
+  }
+  if {![llength $best]} {
+    error "eco3: no free pair of spare $first_role and $second_role"
+  }
+  lassign $best first second
+  dict set free $first_role [lsearch -all -inline -not -exact [dict get $free $first_role] $first]
+  dict set free $second_role [lsearch -all -inline -not -exact [dict get $free $second_role] $second]
+  lappend used $first $second
+  return $best
+}
+
 proc note_net {net} {
   global changed_nets
   dict set changed_nets [$net getName] $net
@@ -272,10 +311,10 @@ proc attach {iterm net} {
 }
 
 # A spare gate: role, point, output net name and inputs by pin. Pins left
-# out stay on the cluster's tie net.
-proc gate {role point name inputs} {
+# out stay on the cluster's tie net. wire_gate does the same for a spare
+# that was taken before.
+proc wire_gate {inst name inputs} {
   global block gate_count
-  set inst [take $role $point]
   set output [odb::dbNet_create $block eco3_$name]
   foreach {pin net} $inputs {
     attach [$inst findITerm $pin] $net
@@ -283,6 +322,15 @@ proc gate {role point name inputs} {
   attach [output_iterm $inst] $output
   incr gate_count
   return $output
+}
+
+proc gate {role point name inputs} {
+  return [wire_gate [take $role $point] $name $inputs]
+}
+
+# the place of the cell that drives a net, in um
+proc driver_point {net} {
+  return [location_um [[driver_of $net] getInst]]
 }
 
 proc nearest_cluster {point} {
@@ -303,21 +351,25 @@ proc nearest_cluster {point} {
 
 # ties
 # A low goes to the nearest cluster's tie net. A high comes from a spare
-# inverter on that net, one for at most four pins, so that no tie wire is
-# long.
+# inverter on the tie net of the cluster nearest to that inverter, one for
+# at most four pins within 20 um of it, so that no tie wire is long and
+# few of the west clusters' inverters, which ECO 2 left short, are taken.
 set high_nets {}
 proc high_net {point} {
-  global high_nets tie_nets
-  set cluster [nearest_cluster $point]
+  global high_nets tie_nets dbu
+  lassign [um $point] x y
   for {set index 0} {$index < [llength $high_nets]} {incr index} {
-    lassign [lindex $high_nets $index] net high_cluster count
-    if {$high_cluster eq $cluster && $count < 4} {
-      lset high_nets $index [list $net $high_cluster [expr {$count + 1}]]
+    lassign [lindex $high_nets $index] net count
+    lassign [[[driver_of $net] getInst] getLocation] ix iy
+    if {$count < 4 && abs($ix - $x) + abs($iy - $y) <= 20 * $dbu} {
+      lset high_nets $index [list $net [expr {$count + 1}]]
       return $net
     }
   }
-  set net [gate inv $point tie_high[llength $high_nets] [list A [dict get $tie_nets $cluster]]]
-  lappend high_nets [list $net $cluster 1]
+  set inst [take inv $point]
+  set cluster [nearest_cluster [location_um $inst]]
+  set net [wire_gate $inst tie_high[llength $high_nets] [list A [dict get $tie_nets $cluster]]]
+  lappend high_nets [list $net 1]
   return $net
 }
 
@@ -374,9 +426,8 @@ proc nearest_flop {inst} {
 }
 
 set flop_insts {}
-proc new_flop {name point data} {
+proc new_flop {name flop data} {
   global block flop_insts leaf_loads
-  set flop [take flop $point]
   set neighbour [nearest_flop $flop]
   dict incr leaf_loads [[pin_net $neighbour CLK] getName]
   set output [odb::dbNet_create $block eco3_$name]
@@ -399,6 +450,12 @@ proc new_flop {name point data} {
 # bit's inverter after its AO22 is a spare XOR2 with one input high, and the
 # NOR2 and NAND2 of the AND tree sit together in the middle of the bits,
 # where only inverters and buffers drive the long wires to and from them.
+# A weak gate (xp33, xp5) drives only a short wire: each compare's XOR2 is
+# taken together with the inverter that it drives, each XOR2 inverter
+# together with the flop that it drives (take_pair weighs the wire between
+# them four times the distance from the synchronizer), and in the tree each
+# gate next to the gate that it feeds. Inverters, buffers, AO22 and the
+# flops drive the long wires.
 set sync_flops {}
 set sync_nets {}
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -417,8 +474,26 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # The loads that move to frames_stable: every load of the synchronizer's
-# QN but scan inputs. A repeater there would hide where its loads belong.
+# QN but the scan path. Hold repair put buffers between most of these
+# flops and the next flop's scan input; a repeater whose loads, through
+# repeaters, are scan inputs alone belongs to the chain and stays. Any
+# other repeater there would hide where its loads belong.
+proc scan_only {inst} {
+  foreach iterm [[pin_net $inst Y] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_repeater $load]} {
+      if {![scan_only $load]} {
+        return 0
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+      return 0
+    }
+  }
+  return 1
+}
 set moved_loads {}
+set chain_repeaters {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set loads {}
   foreach iterm [[lindex $sync_nets $bit] getITerms] {
@@ -426,7 +501,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} continue
     if {[is_repeater $inst]} {
-      error "eco3: frames bit $bit reaches [$inst getName] ([master_of $inst]) behind its synchronizer"
+      if {[scan_only $inst]} {
+        lappend chain_repeaters "frames bit $bit: [$inst getName] ([master_of $inst]) to scan inputs only, stays"
+        continue
+      }
+      error "eco3: frames bit $bit reaches [$inst getName] ([master_of $inst]) behind its synchronizer, which drives more than scan inputs"
     }
     lappend loads $iterm
   }
@@ -441,34 +520,55 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set order [lsort -integer -index 1 [lmap bit {0 1 2 3 4 5 6 7} {list $bit [lindex [[lindex $sync_flops $bit] getLocation] 0]}]]
 set order [lmap entry $order {lindex $entry 0}]
 
-set last_nets [lrepeat 8 {}]
-set not_equal [lrepeat 8 {}]
-foreach bit $order {
-  set sync_net [lindex $sync_nets $bit]
-  set point [location_um [lindex $sync_flops $bit]]
-  set last [new_flop frames_last$bit $point $sync_net]
-  lset last_nets $bit $last
-  set same [gate xor $point frames_same$bit [list A $sync_net B $last]]
-  lset not_equal $bit [gate inv $point frames_changed$bit [list A $same]]
-}
-
-# equal = AND of the eight bits: NOR of pairs of changed bits, NAND of
-# pairs of those, and a NOR of the two halves
+# The tree's cells are taken before the bits' cells, since two of the west
+# clusters' NAND2 are left: the two NAND2 as a pair nearest to the middle
+# of the synchronizers, the NOR2 of the halves and the two inverters next
+# to them, each pair's NOR2 next to its NAND2.
 set centre {0 0}
 foreach flop $sync_flops {
   lassign [location_um $flop] x y
   set centre [list [expr {[lindex $centre 0] + $x / 8.0}] [expr {[lindex $centre 1] + $y / 8.0}]]
 }
+lassign [take_pair nand nand $centre 4] low_inst high_inst
+set equal_inst [take nor [location_um $low_inst]]
+set differ_inst [take inv [location_um $equal_inst]]
+set equal_again_inst [take inv [location_um $differ_inst]]
+set pair_insts {}
+foreach half_inst [list $low_inst $low_inst $high_inst $high_inst] {
+  lappend pair_insts [take nor [location_um $half_inst]]
+}
+
+set last_nets [lrepeat 8 {}]
+set not_equal [lrepeat 8 {}]
+foreach bit $order {
+  set sync_net [lindex $sync_nets $bit]
+  set point [location_um [lindex $sync_flops $bit]]
+  lassign [take_pair inv xor $point 4] inv_inst xor_inst
+  set last [new_flop frames_last$bit [take flop [location_um $xor_inst]] $sync_net]
+  lset last_nets $bit $last
+  set same [wire_gate $xor_inst frames_same$bit [list A $sync_net B $last]]
+  lset not_equal $bit [wire_gate $inv_inst frames_changed$bit [list A $same]]
+}
+
+# equal = AND of the eight bits: NOR of pairs of changed bits, NAND of
+# pairs of those, and a NOR of the two halves. The NOR2 of the halves
+# drives only the inverter next to it (differ), which drives a second
+# inverter (equal again); each of the two drives two buffers, one for the
+# bits on either side of the middle. The tree's cells were taken above.
 set pairs {}
 for {set bit 0} {$bit < 8} {incr bit 2} {
-  lappend pairs [gate nor $centre frames_same_pair$bit [list A [lindex $not_equal $bit] B [lindex $not_equal [expr {$bit + 1}]]]]
+  set pair_inst [lindex $pair_insts [expr {$bit / 2}]]
+  lappend pairs [wire_gate $pair_inst frames_same_pair$bit [list A [lindex $not_equal $bit] B [lindex $not_equal [expr {$bit + 1}]]]]
 }
-set half_low [gate nand $centre frames_changed_low [list A [lindex $pairs 0] B [lindex $pairs 1]]]
-set half_high [gate nand $centre frames_changed_high [list A [lindex $pairs 2] B [lindex $pairs 3]]]
-set equal [gate nor $centre frames_equal [list A $half_low B $half_high]]
-set differ [gate inv $centre frames_differ [list A $equal]]
-set equal_copies [list [gate buf $centre frames_equal_copy0 [list A $equal]] [gate buf $centre frames_equal_copy1 [list A $equal]]]
-set differ_copies [list [gate buf $centre frames_differ_copy0 [list A $differ]] [gate buf $centre frames_differ_copy1 [list A $differ]]]
+set half_low [wire_gate $low_inst frames_changed_low [list A [lindex $pairs 0] B [lindex $pairs 1]]]
+set half_high [wire_gate $high_inst frames_changed_high [list A [lindex $pairs 2] B [lindex $pairs 3]]]
+set equal [wire_gate $equal_inst frames_equal [list A $half_low B $half_high]]
+set differ [wire_gate $differ_inst frames_differ [list A $equal]]
+set equal_again [wire_gate $equal_again_inst frames_equal_again [list A $differ]]
+set equal_copies [list [gate buf [location_um $equal_again_inst] frames_equal_copy0 [list A $equal_again]] \
+  [gate buf [location_um $equal_again_inst] frames_equal_copy1 [list A $equal_again]]]
+set differ_copies [list [gate buf [location_um $differ_inst] frames_differ_copy0 [list A $differ]] \
+  [gate buf [location_um $differ_inst] frames_differ_copy1 [list A $differ]]]
 
 # Each copy serves the four bits on its side of the middle
 set stable_nets [lrepeat 8 {}]
@@ -483,9 +583,10 @@ foreach bit $order {
   set side [expr {$index < 4 ? 0 : 1}]
   incr index
   set stable [lindex $stable_nets $bit]
-  set next_low [gate ao22 $point frames_next_low$bit [list A1 [lindex $equal_copies $side] A2 $sync_net B1 [lindex $differ_copies $side] B2 $stable]]
-  set next [gate xor $point frames_next$bit [list A $next_low B [high_net $point]]]
-  set flop [take flop $point]
+  lassign [take_pair xor flop $point 4] xor_inst flop
+  set ao22_inst [take ao22 [location_um $xor_inst]]
+  set next_low [wire_gate $ao22_inst frames_next_low$bit [list A1 [lindex $equal_copies $side] A2 $sync_net B1 [lindex $differ_copies $side] B2 $stable]]
+  set next [wire_gate $xor_inst frames_next$bit [list A $next_low B [high_net [location_um $xor_inst]]]]
   set neighbour [nearest_flop $flop]
   dict incr leaf_loads [[pin_net $neighbour CLK] getName]
   attach [$flop findITerm D] $next
@@ -623,6 +724,10 @@ puts $handle "cells added 0, removed 0, moved 0"
 puts $handle "nets with new pins [dict size $changed_nets]"
 puts $handle "fabric reset inputs tied: [llength $tie_report]"
 puts $handle "block chains that end in a top flop: [dict size $tails]"
+puts $handle "repeaters behind a FRAMES synchronizer that stay on the scan path: [llength $chain_repeaters]"
+foreach entry $chain_repeaters {
+  puts $handle "  $entry"
+}
 puts $handle "ties (pin, value once released, net):"
 puts $handle [join $tie_report \n]
 puts $handle "flops:"
