@@ -74,8 +74,13 @@ $(ECO3_OUT)/5_eco.odb: $(ECO3_STAMPS)/route.sha
 $(ECO3_STAMPS)/keep.sha: $(ECO3_OUT)/5_eco.odb FORCE
 	@flow/stamp $@ $< $(ECO3_START) flow/eco1/keep.tcl $(ECO3_SETTINGS)
 
+# The ECO's nets are those routed and every net whose pins the stage
+# changed: a cluster's tie net whose cells were all taken keeps only its
+# tie cell, so it is not routed, but its pins changed.
 $(ECO3_OUT)/5_3_keep.odb: $(ECO3_STAMPS)/keep.sha
-	$(ECO3_ENV) ECO_START=$(ECO3_START) ECO_NETS=$(ECO3_OUT)/spare_route_nets.txt \
+	{ cat $(ECO3_OUT)/spare_route_nets.txt; sed -n '/^nets with new pins:/,$$p' $(ECO3_OUT)/reports/eco3_rewire.rpt | sed -n 's/^  //p'; } \
+	  | sort -u > $(ECO3_OUT)/eco3_nets.txt
+	$(ECO3_ENV) ECO_START=$(ECO3_START) ECO_NETS=$(ECO3_OUT)/eco3_nets.txt \
 	  $(OPENROAD) flow/eco1/keep.tcl -log $(ECO3_OUT)/logs/5_3_keep.log
 
 $(ECO3_STAMPS)/final.sha: $(ECO3_OUT)/5_3_keep.odb FORCE
