@@ -277,10 +277,14 @@ scripts and sign-off checks.
        of slew at SS against 320 ps).
      - serious
      - Each bit's inverter after its AO22 is a spare XOR2 with one input
-       high, the AND tree's NOR2 and NAND2 sit together in the middle of
-       the bits with inverters and buffers driving the long wires, the
-       bits take cells west first, and the stage stops on any net over
-       25 um driven by an xp33 or xp5 gate.
+       high. The AND tree's two NAND2 are taken first as a pair, with the
+       NOR2 of the halves and two inverters next to them, each compare's
+       XOR2 together with the inverter that it drives and each XOR2
+       inverter together with its flop, so that inverters, buffers, AO22
+       and flops drive the long wires; the bits take cells west first,
+       and the stage stops on any net over 25 um driven by an xp33 or xp5
+       gate. On ECO 2's database that stage found no such net (the plan
+       above had eight, the NOR2 on 104 um among them).
      - the stage's reach table; ``make eco3-timing`` and sign-off's
        electrical check on ECO 3's database
    * - E3

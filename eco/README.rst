@@ -420,12 +420,24 @@ metal only, as ECO 2 did on the spare base:
   once released: a low to the nearest cluster's tie net, a high to a spare
   inverter on that net, four pins at most to one. A tied gate must reach no
   register but the status flops, or the stage stops.
-- The filter takes sixteen spare flops and about 45 spare gates: an XOR2 a
-  bit that compares each synchronizer output with ``frames_last``, the
-  AND of the eight results from NOR2 and NAND2 gates, and an AO22 and an
-  inverter a bit for ``frames_stable``. Each new flop keeps the polarity
+- The filter takes sixteen spare flops and 45 spare gates: an XOR2 a bit
+  that compares each synchronizer output with ``frames_last`` and an
+  inverter after it, the AND of the eight results from four NOR2, two
+  NAND2 and a NOR2, two inverters and four buffers that carry equal and
+  differ to the bits, and an AO22 and an XOR2 with one input high (the
+  inverter) a bit for ``frames_stable``. Each new flop keeps the polarity
   of the net that it replaces, so the Gray decode's gates move from the
-  synchronizer's output to ``frames_stable`` unchanged.
+  synchronizer's output to ``frames_stable`` unchanged; a hold buffer that
+  carries the synchronizer's output to the next scan input alone stays on
+  the chain (seven of the eight bits have one).
+- ECO 2 left the west clusters 7 AO22, 16 inverters, 6 buffers and 2 NAND2,
+  so the stage picks cells by the wire that each drives. The tree's two
+  NAND2 are taken first as a pair, with the NOR2 of the halves and the
+  inverters next to them; each compare's XOR2 is taken together with the
+  inverter that it drives, and each XOR2 inverter together with the flop
+  that it drives. Inverters, buffers, AO22 and the flops drive the long
+  wires, and the stage stops if a net over 25 um is driven by an xp33 or
+  xp5 gate (its reach table in ``reports/eco3_rewire.rpt``).
 - Group A's only top chain (bit 162) holds 209 flops, 9.4% above the
   shortest chain, so sixteen more would put it at 17.8%. Each new flop goes
   instead at the end of a chain of partition 0 or 3, also group A, between

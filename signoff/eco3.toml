@@ -45,19 +45,23 @@ figure = "cells_removed"
 max = 0
 
 # Nets rerouted
-# The stage takes sixteen spare flops and 44 spare gates for the filter,
-# and a spare inverter as a high tie for at most four pins, each with a new
-# output net: at most 66 with the ties of the pass filter. Nets of the start
-# that gain or lose a pin: the eight synchronizer outputs of FRAMES, the
-# fabric reset nets whose pins are tied (at most 10), the tie nets of the
-# clusters whose cells are taken or that tie a pin low (at most 31), the
-# leaf clock nets (at most 8) and scan enable nets (at most 4) of the new
-# flops, and the sixteen scan paths that are cut: at most 77, so at most
-# 143 in all (reports/eco3_rewire.rpt lists them). Every other net is held
-# out of the router, except a net that a routing round finds in the way or
-# within 0.1 um of an ECO wire, and the keep stage writes the start's wire
-# back on it unless it lies within 2 um of an ECO wire. The bound allows 17
-# such nets, as ECO 2's.
+# New nets, one on each spare's output: the filter's 45 gates (eight XOR2
+# compares and their inverters, four NOR2, two NAND2 and a NOR2 in the AND
+# tree, two inverters and four buffers for equal and differ, eight AO22
+# and eight XOR2 inverters), its sixteen flops, and a spare inverter as a
+# high tie for at most four pins, one for each of at most eleven high pins
+# (three of the pass filter, eight XOR2 inputs): at most 72. Nets of the
+# start that gain or lose a pin: the eight synchronizer outputs of FRAMES,
+# the fabric reset nets whose pins are tied (at most 10), the sixteen scan
+# paths that are cut, the leaf clock and scan enable nets of the new flops
+# (at most 16 each) and the tie nets of the clusters whose cells are taken
+# or that tie a pin low (at most 31). reports/eco3_rewire.rpt lists them:
+# on release 2.1's top the stage gave 124 (67 new, 57 of the start, with
+# seven leaf clock nets, three scan enable nets and 19 tie nets). Every
+# other net is held out of the router, except a net that a routing round
+# finds in the way or within 0.1 um of an ECO wire, and the keep stage
+# writes the start's wire back on it unless it lies within 2 um of an ECO
+# wire. The bound of 160 leaves 36 for those; ECO 2 had 17.
 [[goal]]
 figure = "nets_rerouted"
 max = 160
