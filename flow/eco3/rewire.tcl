@@ -439,6 +439,75 @@ proc new_flop {name flop data} {
   return $output
 }
 
+# chains
+# Group A's only top chain (bit 162) holds 209 flops, 9.4% above the
+# shortest chain of the block, so the sixteen new flops cannot join it.
+# Each goes instead at the end of a chain of partition 0 or 3 (group A,
+# 202 or 203 flops), between the partition's scan_out pin and the top's
+# scan_out port, which is wired through buffers only. A flop cuts the
+# buffer path of the chain that passes nearest to it, at the buffer input
+# nearest to it.
+set paths {}
+foreach {partition first} {u_part0 0 u_part3 81} {
+  for {set bit $first} {$bit < $first + 27} {incr bit} {
+    set port [$block findBTerm "scan_out\[$bit\]"]
+    if {$port eq "NULL"} {
+      error "eco3: no port scan_out\[$bit\]"
+    }
+    set net [$port getNet]
+    set buffers {}
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        error "eco3: scan_out\[$bit\] traces to [$net getName], which has no driver"
+      }
+      set inst [$driver getInst]
+      if {[$inst getName] eq $partition} break
+      if {![is_repeater $inst]} {
+        error "eco3: scan_out\[$bit\] is driven through [$inst getName] ([master_of $inst]), not buffers alone"
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+        error "eco3: the path of scan_out\[$bit\] branches at [$net getName]"
+      }
+      lappend buffers $inst
+      set net [pin_net $inst A]
+    }
+    if {![llength $buffers]} {
+      error "eco3: scan_out\[$bit\] has no buffer between $partition and the port"
+    }
+    dict set paths $bit [list $partition [[$driver getMTerm] getName] $buffers]
+  }
+}
+
+# A spare flop that lies more than 70 um from every buffer of these paths
+# would drive a long scan wire from its own output (one at 102 um read
+# 402 ps of slew at SS after routing, against 320 ps), so such flops are
+# not taken.
+set far_flops {}
+foreach flop [dict get $free flop] {
+  lassign [$flop getLocation] x y
+  set nearest ""
+  dict for {bit path} $paths {
+    foreach buffer [lindex $path 2] {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+  }
+  if {$nearest > 70 * $dbu} {
+    lappend far_flops [$flop getName]
+  }
+}
+set near_flops {}
+foreach flop [dict get $free flop] {
+  if {[$flop getName] ni $far_flops} {
+    lappend near_flops $flop
+  }
+}
+dict set free flop $near_flops
+
 # FRAMES filter
 # Each synchronizer's second flop gives QN = ~frames_sync. frames_last
 # takes that net, so its QN is the previous sample, and XOR2 of the two is
@@ -627,62 +696,29 @@ foreach name [lsort [dict keys $changed_nets]] {
   }
 }
 
-# chains
-# Group A's only top chain (bit 162) holds 209 flops, 9.4% above the
-# shortest chain of the block, so the sixteen new flops cannot join it.
-# Each goes instead at the end of a chain of partition 0 or 3 (group A,
-# 202 or 203 flops), between the partition's scan_out pin and the top's
-# scan_out port, which is wired through buffers only. A flop cuts the
-# buffer path of the chain that passes nearest to it, at the buffer input
-# nearest to it.
-set paths {}
-foreach {partition first} {u_part0 0 u_part3 81} {
-  for {set bit $first} {$bit < $first + 27} {incr bit} {
-    set port [$block findBTerm "scan_out\[$bit\]"]
-    if {$port eq "NULL"} {
-      error "eco3: no port scan_out\[$bit\]"
-    }
-    set net [$port getNet]
-    set buffers {}
-    while {1} {
-      set driver [driver_of $net]
-      if {$driver eq "NULL"} {
-        error "eco3: scan_out\[$bit\] traces to [$net getName], which has no driver"
-      }
-      set inst [$driver getInst]
-      if {[$inst getName] eq $partition} break
-      if {![is_repeater $inst]} {
-        error "eco3: scan_out\[$bit\] is driven through [$inst getName] ([master_of $inst]), not buffers alone"
-      }
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-        error "eco3: the path of scan_out\[$bit\] branches at [$net getName]"
-      }
-      lappend buffers $inst
-      set net [pin_net $inst A]
-    }
-    if {![llength $buffers]} {
-      error "eco3: scan_out\[$bit\] has no buffer between $partition and the port"
-    }
-    dict set paths $bit [list $partition [[$driver getMTerm] getName] $buffers]
-  }
-}
-
+# The pairs of flop and chain are taken nearest first over all flops, so
+# that no flop late in the list is left with a far chain.
 set tails {}
-foreach entry $flop_insts {
-  lassign $entry name flop
-  lassign [$flop getLocation] x y
+set pending $flop_insts
+while {[llength $pending]} {
   set best ""
-  dict for {bit path} $paths {
-    if {[dict exists $tails $bit]} continue
-    foreach buffer [lindex $path 2] {
-      lassign [$buffer getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < [lindex $best 2]} {
-        set best [list $bit $buffer $distance]
+  foreach entry $pending {
+    lassign $entry name flop
+    lassign [$flop getLocation] x y
+    dict for {bit path} $paths {
+      if {[dict exists $tails $bit]} continue
+      foreach buffer [lindex $path 2] {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < [lindex $best 3]} {
+          set best [list $entry $bit $buffer $distance]
+        }
       }
     }
   }
-  lassign $best bit buffer distance
+  lassign $best entry bit buffer distance
+  set pending [lsearch -all -inline -not -exact $pending $entry]
+  lassign $entry name flop
   set link [$buffer findITerm A]
   attach [$flop findITerm SI] [$link getNet]
   attach $link [pin_net $flop QN]
@@ -763,6 +799,52 @@ foreach name [lsort [dict keys $changed_nets]] {
   puts $handle "  $name"
 }
 close $handle
+# Slew on the changed nets, estimated from placement at SS, reported for
+# a reading before routing. It is no guard: on release 2.1's top it read
+# 318 ps where the routed net read 402 ps, and 348 ps where the routed net
+# met 320 ps. Sign-off's electrical check on the routed top judges slew.
+read_liberty_views SS
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+set slew_limit 320.0
+set slew_rows {}
+set slew_over {}
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value]} {
+        error "eco3: no $property at [get_full_name $pin]"
+      }
+      if {$value > $worst} {
+        set worst $value
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  lappend slew_rows [list $worst $name $worst_pin]
+  if {$worst > $slew_limit} {
+    lappend slew_over [format "%s %.1f ps at %s" $name $worst $worst_pin]
+  }
+}
+set handle [open $reports/eco3_rewire.rpt a]
+puts $handle "spare flops left out as over 70 um from every chain path: [llength $far_flops]"
+puts $handle "slew on the changed nets, estimated from placement at SS (ps, worst pin; no guard):"
+foreach row [lrange [lsort -real -decreasing -index 0 $slew_rows] 0 29] {
+  lassign $row worst name pin
+  puts $handle [format "  %-40s %7.1f  %s" $name $worst $pin]
+}
+puts $handle "nets over $slew_limit ps by the estimate: [llength $slew_over]"
+foreach entry $slew_over {
+  puts $handle "  $entry"
+}
+close $handle
+
 puts [exec head -9 $reports/eco3_rewire.rpt]
 if {[llength $weak_long]} {
   error "eco3: [llength $weak_long] nets over 25 um on an xp33 or xp5 gate, see $reports/eco3_rewire.rpt"
