@@ -442,11 +442,12 @@ proc new_flop {name flop data} {
 # chains
 # Group A's only top chain (bit 162) holds 209 flops, 9.4% above the
 # shortest chain of the block, so the sixteen new flops cannot join it.
-# Each goes instead at the end of a chain of partition 0 or 3 (group A,
-# 202 or 203 flops), between the partition's scan_out pin and the top's
-# scan_out port, which is wired through buffers only. A flop cuts the
-# buffer path of the chain that passes nearest to it, at the buffer input
-# nearest to it.
+# Each bit's two flops go instead at the end of a chain of partition 0 or
+# 3 (group A, 202 or 203 flops), between the partition's scan_out pin and
+# the top's scan_out port, which is wired through buffers only; eight
+# chains then hold 204 or 205 flops, within the 10% of the shortest (191)
+# that chain 162 (209) already sets. They cut a buffer path at a buffer
+# input (below).
 set paths {}
 foreach {partition first} {u_part0 0 u_part3 81} {
   for {set bit $first} {$bit < $first + 27} {incr bit} {
@@ -645,15 +646,54 @@ foreach bit $order {
   set stable [odb::dbNet_create $block eco3_frames_stable$bit]
   lset stable_nets $bit $stable
 }
+# Each bit's frames_stable serves the Gray decode's gates that it takes
+# over and its AO22. The west clusters hold seven free AO22 for eight bits,
+# so the AO22 are given to the bits nearest first, by the middle of each
+# bit's decode gates, and each bit's XOR2 inverter and flop are taken as a
+# pair halfway between those gates and its AO22.
+set load_points {}
+foreach bit $order {
+  set load_point {0 0}
+  set loads [lindex $moved_loads $bit]
+  foreach iterm $loads {
+    lassign [location_um [$iterm getInst]] x y
+    set load_point [list [expr {[lindex $load_point 0] + $x / [llength $loads]}] [expr {[lindex $load_point 1] + $y / [llength $loads]}]]
+  }
+  dict set load_points $bit $load_point
+}
+set ao22_of {}
+set pending $order
+while {[llength $pending]} {
+  set best ""
+  foreach bit $pending {
+    lassign [um [dict get $load_points $bit]] x y
+    foreach inst [dict get $free ao22] {
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $bit $inst $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco3: no free spare ao22"
+  }
+  lassign $best bit inst
+  dict set free ao22 [lsearch -all -inline -not -exact [dict get $free ao22] $inst]
+  lappend used $inst
+  dict set ao22_of $bit $inst
+  set pending [lsearch -all -inline -not -exact $pending $bit]
+}
 set index 0
 foreach bit $order {
   set sync_net [lindex $sync_nets $bit]
-  set point [location_um [lindex $sync_flops $bit]]
   set side [expr {$index < 4 ? 0 : 1}]
   incr index
   set stable [lindex $stable_nets $bit]
-  lassign [take_pair xor flop $point 4] xor_inst flop
-  set ao22_inst [take ao22 [location_um $xor_inst]]
+  set ao22_inst [dict get $ao22_of $bit]
+  lassign [dict get $load_points $bit] lx ly
+  lassign [location_um $ao22_inst] ax ay
+  lassign [take_pair xor flop [list [expr {($lx + $ax) / 2.0}] [expr {($ly + $ay) / 2.0}]] 4] xor_inst flop
   set next_low [wire_gate $ao22_inst frames_next_low$bit [list A1 [lindex $equal_copies $side] A2 $sync_net B1 [lindex $differ_copies $side] B2 $stable]]
   set next [wire_gate $xor_inst frames_next$bit [list A $next_low B [high_net [location_um $xor_inst]]]]
   set neighbour [nearest_flop $flop]
@@ -696,33 +736,51 @@ foreach name [lsort [dict keys $changed_nets]] {
   }
 }
 
-# The pairs of flop and chain are taken nearest first over all flops, so
-# that no flop late in the list is left with a far chain.
+# Each bit's two flops end one chain: the chain's wire reaches
+# frames_stable's scan input, frames_stable's output the scan input of
+# frames_last, and frames_last's output drives the cut buffer. So
+# frames_stable, whose output also feeds the Gray decode on the register
+# read path, carries one short scan wire and not the long one to the buffer
+# (run eco3-01, where each flop ended a chain of its own, missed setup on
+# that path by 2.3 ps at SS). Bits and chains are paired nearest first
+# over all bits, by the distance from both flops to the buffer.
+set flop_of {}
+foreach entry $flop_insts {
+  lassign $entry name flop
+  dict set flop_of $name $flop
+}
 set tails {}
-set pending $flop_insts
+set pending {0 1 2 3 4 5 6 7}
 while {[llength $pending]} {
   set best ""
-  foreach entry $pending {
-    lassign $entry name flop
-    lassign [$flop getLocation] x y
-    dict for {bit path} $paths {
-      if {[dict exists $tails $bit]} continue
+  foreach bit $pending {
+    lassign [[dict get $flop_of frames_stable$bit] getLocation] sx sy
+    lassign [[dict get $flop_of frames_last$bit] getLocation] lx ly
+    dict for {port path} $paths {
+      if {[dict exists $tails $port]} continue
       foreach buffer [lindex $path 2] {
         lassign [$buffer getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        set distance [expr {abs($bx - $sx) + abs($by - $sy) + abs($bx - $lx) + abs($by - $ly)}]
         if {$best eq "" || $distance < [lindex $best 3]} {
-          set best [list $entry $bit $buffer $distance]
+          set best [list $bit $port $buffer $distance]
         }
       }
     }
   }
-  lassign $best entry bit buffer distance
-  set pending [lsearch -all -inline -not -exact $pending $entry]
-  lassign $entry name flop
+  lassign $best bit port buffer distance
+  set pending [lsearch -all -inline -not -exact $pending $bit]
+  set stable [dict get $flop_of frames_stable$bit]
+  set last [dict get $flop_of frames_last$bit]
   set link [$buffer findITerm A]
-  attach [$flop findITerm SI] [$link getNet]
-  attach $link [pin_net $flop QN]
-  dict set tails $bit [list $name $flop $buffer [expr {double($distance) / $dbu}]]
+  attach [$stable findITerm SI] [$link getNet]
+  attach [$last findITerm SI] [pin_net $stable QN]
+  attach $link [pin_net $last QN]
+  lassign [$stable getLocation] sx sy
+  lassign [$last getLocation] lx ly
+  lassign [$buffer getLocation] bx by
+  dict set tails $port [list frames_stable$bit $stable frames_last$bit $last $buffer \
+    [expr {double(abs($bx - $sx) + abs($by - $sy)) / $dbu}] [expr {double(abs($lx - $sx) + abs($ly - $sy)) / $dbu}] \
+    [expr {double(abs($bx - $lx) + abs($by - $ly)) / $dbu}]]
 }
 
 # the chain report, with the block chains that now end in a top flop
@@ -736,8 +794,9 @@ append report_text "\n\nblock chains that end in a top flop: [dict size $tails]\
 append report_text [format "%5s %-8s %-14s %s\n" port block pin flop]
 foreach bit [lsort -integer [dict keys $tails]] {
   lassign [dict get $paths $bit] partition pin
-  lassign [dict get $tails $bit] name flop
-  append report_text [format "%5d %-8s %-14s %s\n" $bit $partition $pin [$flop getName]]
+  lassign [dict get $tails $bit] - stable - last
+  append report_text [format "%5d %-8s %-14s %s\n" $bit $partition $pin [$stable getName]]
+  append report_text [format "%5d %-8s %-14s %s\n" $bit $partition $pin [$last getName]]
 }
 set handle [open $reports/scan_chains.rpt w]
 puts -nonewline $handle $report_text
@@ -759,7 +818,7 @@ puts $handle "spare flops used [llength $flop_insts]"
 puts $handle "cells added 0, removed 0, moved 0"
 puts $handle "nets with new pins [dict size $changed_nets]"
 puts $handle "fabric reset inputs tied: [llength $tie_report]"
-puts $handle "block chains that end in a top flop: [dict size $tails]"
+puts $handle "block chains that end in two top flops: [dict size $tails]"
 puts $handle "repeaters behind a FRAMES synchronizer that stay on the scan path: [llength $chain_repeaters]"
 foreach entry $chain_repeaters {
   puts $handle "  $entry"
@@ -772,10 +831,11 @@ foreach entry $flop_insts {
   puts $handle [format "  %-16s %-18s clock %s, scan enable %s (as %s)" $name [$flop getName] \
     [[pin_net $flop CLK] getName] [[pin_net $flop SE] getName] [$neighbour getName]]
 }
-puts $handle "chain tails:"
+puts $handle "chain tails (chain wire to frames_stable, frames_stable to frames_last, frames_last to the buffer):"
 foreach bit [lsort -integer [dict keys $tails]] {
-  lassign [dict get $tails $bit] name flop buffer distance
-  puts $handle [format "  scan_out\[%d\] %-16s before %s, %.1f um away" $bit $name [$buffer getName] $distance]
+  lassign [dict get $tails $bit] stable_name - last_name - buffer to_stable between to_buffer
+  puts $handle [format "  scan_out\[%d\] %-16s %.1f um from the chain's buffer" $bit $stable_name $to_stable]
+  puts $handle [format "  scan_out\[%d\] %-16s %.1f um from %s, before %s, %.1f um away" $bit $last_name $between $stable_name [$buffer getName] $to_buffer]
 }
 puts $handle "reach of the new nets (pin box half perimeter):"
 puts $handle [join $reach_report \n]
