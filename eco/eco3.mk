@@ -78,7 +78,7 @@ $(ECO3_STAMPS)/keep.sha: $(ECO3_OUT)/5_eco.odb FORCE
 # changed: a cluster's tie net whose cells were all taken keeps only its
 # tie cell, so it is not routed, but its pins changed.
 $(ECO3_OUT)/5_3_keep.odb: $(ECO3_STAMPS)/keep.sha
-	{ cat $(ECO3_OUT)/spare_route_nets.txt; sed -n '/^nets with new pins:/,$$p' $(ECO3_OUT)/reports/eco3_rewire.rpt | sed -n 's/^  //p'; } \
+	{ cat $(ECO3_OUT)/spare_route_nets.txt; awk '/^nets with new pins:/ {list = 1; next} list && /^  / {print $$1; next} {list = 0}' $(ECO3_OUT)/reports/eco3_rewire.rpt; } \
 	  | sort -u > $(ECO3_OUT)/eco3_nets.txt
 	$(ECO3_ENV) ECO_START=$(ECO3_START) ECO_NETS=$(ECO3_OUT)/eco3_nets.txt \
 	  $(OPENROAD) flow/eco1/keep.tcl -log $(ECO3_OUT)/logs/5_3_keep.log
@@ -149,12 +149,12 @@ eco3-check-xprop: $(ECO3_OUT)/src.done
 eco3-check-layout:
 	$(MAKE) --no-print-directory check-layout-top LAYOUT_ODB=$(ECO3_OUT)/6_final.odb LAYOUT_WORK=$(ECO3_CHECKS)/layout
 
-# shift through every chain, sixteen of partitions 0 and 3 with a top flop at their ends
+# shift through every chain, eight of partitions 0 and 3 with two top flops at their ends
 eco3-check-scan:
 	tests/scan/run_top_shift.sh $(ECO3_OUT)/6_final.odb $(ECO3_OUT)/reports/scan_chains.rpt \
 	  $(ECO3_PART_DIR)/6_final.odb $(ECO3_PART_DIR)/reports/scan_chains.rpt $(ECO3_CHECKS)/shift_top
 
-# chains traced, the sixteen flops at the ends of block chains and the other spares tied
+# chains traced, the sixteen flops at the ends of eight block chains and the other spares tied
 eco3-check-chains:
 	$(call chain_check,bcjr_part,$(ECO3_PART_DIR)/6_final.odb,$(ECO3_CHECKS)/chains_block,)
 	$(call chain_check,bcjr_top,$(ECO3_OUT)/6_final.odb,$(ECO3_CHECKS)/chains_top,cut:broken swap:ends+spread bypass:unchained plain_flop:unlisted mixed:mixed synchronizer_tail:synchronizer partition_clock:balance spare_clocked:spare eco_flop:spare tail_flop:spare,BLOCK_CHAINS=$(ECO3_CHECKS)/chains_block/chains.txt)

@@ -52,16 +52,16 @@ max = 0
 # high tie for at most four pins, one for each of at most eleven high pins
 # (three of the pass filter, eight XOR2 inputs): at most 72. Nets of the
 # start that gain or lose a pin: the eight synchronizer outputs of FRAMES,
-# the fabric reset nets whose pins are tied (at most 10), the sixteen scan
+# the fabric reset nets whose pins are tied (at most 10), the eight scan
 # paths that are cut, the leaf clock and scan enable nets of the new flops
 # (at most 16 each) and the tie nets of the clusters whose cells are taken
 # or that tie a pin low (at most 31). reports/eco3_rewire.rpt lists them:
-# on release 2.1's top the stage gave 124 (67 new, 57 of the start, with
-# seven leaf clock nets, three scan enable nets and 19 tie nets). Every
+# on release 2.1's top the stage gave 112 (65 new, 47 of the start, with
+# seven leaf clock nets, two scan enable nets and 18 tie nets). Every
 # other net is held out of the router, except a net that a routing round
 # finds in the way or within 0.1 um of an ECO wire, and the keep stage
 # writes the start's wire back on it unless it lies within 2 um of an ECO
-# wire. The bound of 160 leaves 36 for those; ECO 2 had 17.
+# wire. The bound of 160 leaves 48 for those; ECO 2 had 17.
 [[goal]]
 figure = "nets_rerouted"
 max = 160

@@ -55,7 +55,7 @@ foreach line [split [read $rewire] \n] {
 }
 close $rewire
 if {[llength $tail_ports] != 16} {
-  error "eco3 timing: $::env(REWIRE_REPORT) lists [llength $tail_ports] chain ends, not sixteen"
+  error "eco3 timing: $::env(REWIRE_REPORT) lists [llength $tail_ports] chain end flops, not sixteen"
 }
 
 proc ps {value} {
@@ -94,7 +94,7 @@ set rows [list \
   "from the sixteen flops" [list -from $clk_pins] \
   "into the status flops (D)" [list -to $status_pins] \
   "into ahb_hrdata" [list -to [get_ports ahb_hrdata*]] \
-  "into the sixteen chain ends" [list -to $tail_ports]]
+  "into the eight chain ends" [list -to $tail_ports]]
 
 set report $reports/eco3_timing_${mode}_$corner.rpt
 set handle [open $report w]

@@ -384,7 +384,7 @@ if {[info exists ::env(FAULT)]} {
       }
       set si_net [[$flop findITerm SI] getNet]
       foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        if {[$iterm isInputSignal] && ([is_repeater [$iterm getInst]] || [[$iterm getMTerm] getName] eq "SI")} {
           reconnect $iterm $si_net
         }
       }
