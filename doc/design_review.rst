@@ -307,7 +307,23 @@ scripts and sign-off checks.
        file to its reset values and give 202 or 203 flops for every chain
        of partitions 0 and 3.
      - minor
-     - A release 2.2 section gives the reset behaviour, the sixteen chains
-       with a top flop at their ends and the spares used, once ECO 3's
+     - A release 2.2 section gives the reset behaviour, the eight chains
+       with two top flops at their ends and the spares used, once ECO 3's
        layout exists.
      - the documents against ECO 3's rewire and chain reports
+   * - E5
+     - On ECO 3's first layout (run eco3-01) each new flop ended a block
+       chain of its own, so ``frames_stable``'s output carried the Gray
+       decode's gates, its AO22 and a chain wire of up to 66 um, and one
+       ``frames_last`` flop lay 101.5 um from its chain. The register
+       read path from ``frames_stable`` to ``ahb_hrdata`` missed setup by
+       2.3 ps at SS (func), and that flop's output read 402 ps of slew
+       against 320 ps.
+     - serious
+     - Each bit's two flops end one chain, ``frames_stable`` first, so its
+       output carries only the short wire to ``frames_last``;
+       ``frames_stable`` is taken halfway between the decode gates and its
+       AO22, the AO22 go to the bits nearest first, and no spare flop over
+       70 um from every chain path is taken.
+     - ECO 3's next layout: ``make eco3-timing`` and sign-off's slack and
+       electrical checks

@@ -502,8 +502,8 @@ Scan
 Chains are placement-ordered, at most 800 flops, and within 10% of each
 other across the whole block. No chain crosses a group, so no chain
 crossing becomes a hold path. Partition chains end on partition pins and
-join the top's scan ports through buffers, in release 2.2 sixteen of them
-through one top flop of the same group as well (below). In shift the SRAM
+join the top's scan ports through buffers, in release 2.2 eight of them
+through two top flops of the same group as well (below). In shift the SRAM
 enables are held off and every clock gate is forced on by ``scan_en``. ASAP7 scan
 flops have no asynchronous reset, so the RTL uses synchronous resets
 except in the reset synchronizers. The non-scan flops are the shift clock
@@ -519,9 +519,10 @@ partition (202 and 203), 176 chains from 191 to 203 flops. The partition
 can grow by 3.3% before it needs a 28th chain. Release 2.1 adds nine
 register file flops to chain 162 (209 flops, 9.4% above the shortest), so
 release 2.2's sixteen new flops of the ``FRAMES`` filter cannot join it.
-Each ends one chain of partition 0 or 3, also group A, between the
-partition's ``scan_out`` pin and the top's port, so sixteen of those chains
-hold 203 or 204 flops. The scan ports are
+Each bit's two flops end one chain of partition 0 or 3, also group A,
+between the partition's ``scan_out`` pin and the top's port
+(``frames_stable`` first, then ``frames_last``), so eight of those chains
+hold 204 or 205 flops. The scan ports are
 therefore 27 wide at the partition and 176 at the top: partition ``p``
 takes top bits ``27p`` to ``27p+26``, and the top's own chains bits 162
 (A), 163 to 165 (B) and 166 to 175 (C).

@@ -439,12 +439,17 @@ metal only, as ECO 2 did on the spare base:
   wires, and the stage stops if a net over 25 um is driven by an xp33 or
   xp5 gate (its reach table in ``reports/eco3_rewire.rpt``).
 - Group A's only top chain (bit 162) holds 209 flops, 9.4% above the
-  shortest chain, so sixteen more would put it at 17.8%. Each new flop goes
-  instead at the end of a chain of partition 0 or 3, also group A, between
-  the partition's ``scan_out`` pin and the top's port, cutting the buffer
-  path that passes nearest to it. Those chains then hold 203 or 204 flops.
-  The chain report gains a table of these chain ends, which the chain check
-  and the top shift simulation read.
+  shortest chain, so sixteen more would put it at 17.8%. Each bit's two
+  flops go instead at the end of a chain of partition 0 or 3, also group
+  A, between the partition's ``scan_out`` pin and the top's port, cutting
+  the buffer path that passes nearest to them: the chain's wire reaches
+  ``frames_stable``, whose output goes on to ``frames_last``, whose output
+  drives the cut buffer. ``frames_stable`` feeds the Gray decode on the
+  register read path, so it carries only the short wire to
+  ``frames_last``. Eight chains then hold 204 or 205 flops. No spare flop
+  more than 70 um from every such buffer path is taken. The chain report
+  gains a table of these chain ends, which the chain check and the top
+  shift simulation read.
 
 The spare stage's routing session routes only the changed nets, the keep
 stage writes the start's wire back on every other net, and
@@ -476,4 +481,6 @@ On this machine, with continuous integration and other runs beside it,
 the partition was final after 84 minutes and the top's routing and its
 ECO stage took most of the rest; release 2.1's record gives 36, 33 and 24 minutes
 for ``make eco1``, ``spare-top`` and ``eco2``, and about 70 minutes for a
-top's sign-off run, most of it in ``drc``.
+top's sign-off run, most of it in ``drc``. In the session of run eco3-01
+on the same machine they took 80, 56 and 31 minutes, and ``make eco3``
+92 minutes (two routing rounds).
