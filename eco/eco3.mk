@@ -91,17 +91,18 @@ $(ECO3_OUT)/6_final.odb $(ECO3_OUT)/6_final.v $(ECO3_OUT)/6_final.gds $(ECO3_OUT
 	$(PYTHON) flow/handoff/gds.py $(ECO3_OUT)/6_final.gds bcjr_top bcjr_part
 
 # ECO 3's timing sessions, one mode and corner each, in sign-off's read
-# order, on ECO 2 (start) and on ECO 3 (final)
+# order, on ECO 2 (start) and on ECO 3 (final); TT for the clock pin slew,
+# which sign-off limits at the typical corner
 ECO3_MODES := func shift capture
-ECO3_TIMING_REPORTS = $(foreach label,start final,$(foreach mode,$(ECO3_MODES),$(foreach corner,SS FF,$(ECO3_OUT)/reports/$(label)/eco3_timing_$(mode)_$(corner).rpt)))
+ECO3_TIMING_REPORTS = $(foreach label,start final,$(foreach mode,$(ECO3_MODES),$(foreach corner,SS FF TT,$(ECO3_OUT)/reports/$(label)/eco3_timing_$(mode)_$(corner).rpt)))
 .PHONY: eco3-timing
 eco3-timing: $(ECO3_TIMING_REPORTS)
 	cat $^ > $(ECO3_OUT)/reports/eco3_timing.rpt
 
 define eco3_timing
-$(ECO3_OUT)/reports/$(1)/eco3_timing_%_SS.rpt $(ECO3_OUT)/reports/$(1)/eco3_timing_%_FF.rpt &: $(2) $(ECO3_OUT)/5_1_patch.odb flow/eco3/timing.tcl
+$(ECO3_OUT)/reports/$(1)/eco3_timing_%_SS.rpt $(ECO3_OUT)/reports/$(1)/eco3_timing_%_FF.rpt $(ECO3_OUT)/reports/$(1)/eco3_timing_%_TT.rpt &: $(2) $(ECO3_OUT)/5_1_patch.odb flow/eco3/timing.tcl
 	@mkdir -p $(ECO3_OUT)/reports/$(1) $(ECO3_OUT)/logs
-	for corner in SS FF; do \
+	for corner in SS FF TT; do \
 	  LEVEL_DIR=flow/eco1 OUT_DIR=$(ECO3_OUT) THREADS=$(THREADS) TMPDIR=/tmp BLOCK_VIEWS=$(ECO3_BLOCK_VIEWS) \
 	    SDC=constraints/bcjr_top/flow.sdc MODE=$$* CORNER=$$$$corner TIMING_DB=$(2) TIMING_SPEF=$(3) \
 	    REWIRE_REPORT=$(ECO3_OUT)/reports/eco3_rewire.rpt REPORTS_DIR=$(ECO3_OUT)/reports/$(1) \

@@ -389,8 +389,10 @@ foreach key [lsort [dict keys $ties]] {
 # clocks and scan enables of the new flops
 # Each new flop is clocked from the leaf clock net of the register file
 # flop nearest to it and takes that flop's scan enable net. A leaf takes
-# at most three spare flops, ECO 2's included, so that no leaf driver's
-# slew or the leaf's skew moves much.
+# at most two spare flops of this stage, and none if ECO 2's already hold
+# three, so that no leaf's wire grows much: in run eco3-01 three new flops
+# spread over 45 um on one leaf gave 65.4 ps of clock pin slew at TT,
+# against sign-off's 60 ps.
 set regfile_flops {}
 foreach inst [$block getInsts] {
   if {[string match u_regfile.* [$inst getName]] && [string match SDFH* [master_of $inst]]} {
@@ -398,6 +400,7 @@ foreach inst [$block getInsts] {
   }
 }
 set leaf_loads {}
+set new_loads {}
 foreach inst [$block getInsts] {
   if {[string match spare_c*_flop* [$inst getName]] && [[output_iterm $inst] getNet] ne "NULL"} {
     dict incr leaf_loads [[pin_net $inst CLK] getName]
@@ -405,13 +408,14 @@ foreach inst [$block getInsts] {
 }
 
 proc nearest_flop {inst} {
-  global regfile_flops leaf_loads
+  global regfile_flops leaf_loads new_loads
   lassign [$inst getLocation] x y
   set best NULL
   foreach flop $regfile_flops {
     set leaf [[[$flop findITerm CLK] getNet] getName]
     if {![string match *leaf_clk_regfile $leaf]} continue
     if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 3} continue
+    if {[dict exists $new_loads $leaf] && [dict get $new_loads $leaf] >= 2} continue
     lassign [$flop getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -427,9 +431,10 @@ proc nearest_flop {inst} {
 
 set flop_insts {}
 proc new_flop {name flop data} {
-  global block flop_insts leaf_loads
+  global block flop_insts leaf_loads new_loads
   set neighbour [nearest_flop $flop]
   dict incr leaf_loads [[pin_net $neighbour CLK] getName]
+  dict incr new_loads [[pin_net $neighbour CLK] getName]
   set output [odb::dbNet_create $block eco3_$name]
   attach [$flop findITerm D] $data
   attach [$flop findITerm QN] $output
@@ -698,6 +703,7 @@ foreach bit $order {
   set next [wire_gate $xor_inst frames_next$bit [list A $next_low B [high_net [location_um $xor_inst]]]]
   set neighbour [nearest_flop $flop]
   dict incr leaf_loads [[pin_net $neighbour CLK] getName]
+  dict incr new_loads [[pin_net $neighbour CLK] getName]
   attach [$flop findITerm D] $next
   attach [$flop findITerm QN] $stable
   attach [$flop findITerm CLK] [pin_net $neighbour CLK]

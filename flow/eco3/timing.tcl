@@ -106,7 +106,7 @@ foreach {label selection} $rows {
 }
 
 # The fabric clock at the new flops and at every register on their leaf nets
-puts $handle "clock arrival (ps, rise, late and early) at the new flops and on their leaf nets"
+puts $handle "clock arrival (ps, rise, late and early) and slew (ps, rise, late) at the new flops, and on their leaf nets"
 set leaf_nets {}
 foreach entry $flops {
   lassign $entry role inst clock_net
@@ -116,8 +116,8 @@ foreach entry $flops {
     # on the start the flop's clock is still tied
     puts $handle [format "  %-14s %-18s %9s %9s  %s" $role $inst - - "tied, not on $clock_net"]
   } else {
-    puts $handle [format "  %-14s %-18s %9s %9s  %s" $role $inst [ps [get_property $pin arrival_max_rise]] \
-      [ps [get_property $pin arrival_min_rise]] $clock_net]
+    puts $handle [format "  %-14s %-18s %9s %9s %7s  %s" $role $inst [ps [get_property $pin arrival_max_rise]] \
+      [ps [get_property $pin arrival_min_rise]] [ps [get_property $pin slew_max_rise]] $clock_net]
   }
   if {$clock_net ni $leaf_nets} {
     lappend leaf_nets $clock_net
@@ -127,6 +127,7 @@ foreach name $leaf_nets {
   set net [$block findNet $name]
   set late {}
   set early {}
+  set slews {}
   set count 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
@@ -135,13 +136,14 @@ foreach name $leaf_nets {
     if {$value eq ""} continue
     lappend late $value
     lappend early [get_property $pin arrival_min_rise]
+    lappend slews [get_property $pin slew_max_rise]
     incr count
   }
   set late [lsort -real $late]
   set early [lsort -real $early]
-  puts $handle [format "  leaf %s: %d registers, late %s to %s, early %s to %s, spread %s" $name $count \
+  puts $handle [format "  leaf %s: %d registers, late %s to %s, early %s to %s, spread %s, worst slew %s" $name $count \
     [ps [lindex $late 0]] [ps [lindex $late end]] [ps [lindex $early 0]] [ps [lindex $early end]] \
-    [ps [expr {[lindex $late end] - [lindex $late 0]}]]]
+    [ps [expr {[lindex $late end] - [lindex $late 0]}]] [ps [tcl::mathfunc::max {*}$slews]]]
 }
 close $handle
 puts [exec cat $report]
