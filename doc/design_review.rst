@@ -318,12 +318,14 @@ scripts and sign-off checks.
        ``frames_last`` flop lay 101.5 um from its chain. The register
        read path from ``frames_stable`` to ``ahb_hrdata`` missed setup by
        2.3 ps at SS (func), and that flop's output read 402 ps of slew
-       against 320 ps.
+       against 320 ps. Three new flops on one register file leaf gave
+       65.4 ps of clock pin slew at TT against 60 ps.
      - serious
      - Each bit's two flops end one chain, ``frames_stable`` first, so its
        output carries only the short wire to ``frames_last``;
        ``frames_stable`` is taken halfway between the decode gates and its
-       AO22, the AO22 go to the bits nearest first, and no spare flop over
-       70 um from every chain path is taken.
-     - ECO 3's next layout: ``make eco3-timing`` and sign-off's slack and
-       electrical checks
+       AO22, the AO22 go to the bits nearest first, no spare flop over
+       70 um from every chain path is taken, and a leaf takes at most two
+       new flops.
+     - ECO 3's next layout: ``make eco3-timing`` (now at TT as well) and
+       sign-off's slack, clocks and electrical checks
