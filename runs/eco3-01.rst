@@ -35,7 +35,7 @@ mutants, levels and goals (cells added, moved and removed 0, nets
 rerouted within 160); antenna, rebuilt and faults are not applicable, and
 ``record`` wrote 14 figures without comparing them. SIGNOFF FAIL:
 26 passed; failed slack, clocks, electrical; ``drc`` ran apart
-(below).
+and passed (below).
 
 The stage
 ---------
@@ -165,7 +165,10 @@ Own checks
      - PASS: SLVT 0.72% of cells, hold buffers 4.74% of cell area,
        utilization 80.2%
    * - ``eco3-check-flat``
-     - not finished when this record was written (below)
+     - not finished: five of its six sessions (func, shift and capture at
+       SS, func and shift at FF) had ended and capture at FF was writing
+       its path reports when the session's runs were stopped, so it gives
+       no verdict
 
 What changed after it
 ---------------------
@@ -190,7 +193,16 @@ Run times
 
 ``make eco3`` 92 min: rewire 1 min, routing rounds 36 and 45 min, keep
 and final stage 9 min after the keep stage's fix. Sign-off without
-``drc`` took 20 min; the own checks but flat timing 25 min.
+``drc`` took 31 min (its mutants check the longest), ``drc`` alone 75 min
+beside it, and the own checks but flat timing 25 min.
 
-The ``drc`` run and the flat timing check had not ended when this record
-was written; their results are added below if they end in the session.
+The ``drc`` run apart (``--only drc``, ``-j 5``, beside the others):
+
+::
+
+    PASS  drc          3 of 3 items passed, 4484 s
+            note: the deck ran on 234 of the die's 1166 windows; --seed draws others
+            note: 228030 markers lie in 18 rules that stock blocks break too, and are not judged
+
+So every check of sign-off ran on this layout, in two runs: 27 pass and
+three fail (slack, clocks, electrical).

@@ -433,11 +433,11 @@ them has run. Areas are die areas.
      - 111,686
      - ``frozen-05.rst``
    * - eco3-01
-     - ECO 3's first layout on release 2.1's top (51 gates, 16 flops, 124 nets, one new flop at the end of each of sixteen chains): sign-off fails electrical (one net, 402.7 ps of slew at SS), slack (-2.3 ps into ``ahb_hrdata[0]``) and clocks (65.4 ps of clock pin slew at TT); equiv, frozen, lvs, routing, crossings pass; the stage changed after it
+     - ECO 3's first layout on release 2.1's top (51 gates, 16 flops, 124 nets, one new flop at the end of each of sixteen chains): sign-off fails electrical (one net, 402.7 ps of slew at SS), slack (-2.3 ps into ``ahb_hrdata[0]``) and clocks (65.4 ps of clock pin slew at TT); 27 checks pass, equiv, frozen, lvs, routing, crossings and drc (a run of its own) among them; the stage changed after it
      - -2.3 (sign-off, SS)
      - -2.3
      - +3.8 (FF, timing session)
      - 0
-     - not finished (drc apart)
+     - 0 (sign-off drc, 234 of 1,166 windows)
      - 111,686
      - ``eco3-01.rst``
