@@ -481,6 +481,6 @@ On this machine, with continuous integration and other runs beside it,
 the partition was final after 84 minutes and the top's routing and its
 ECO stage took most of the rest; release 2.1's record gives 36, 33 and 24 minutes
 for ``make eco1``, ``spare-top`` and ``eco2``, and about 70 minutes for a
-top's sign-off run, most of it in ``drc``. In the session of run eco3-01
+top's sign-off run, most of it in ``drc``. In the build of run eco3-01
 on the same machine they took 80, 56 and 31 minutes, and ``make eco3``
 92 minutes (two routing rounds).

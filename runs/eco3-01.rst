@@ -167,7 +167,7 @@ Own checks
    * - ``eco3-check-flat``
      - not finished: five of its six sessions (func, shift and capture at
        SS, func and shift at FF) had ended and capture at FF was writing
-       its path reports when the session's runs were stopped, so it gives
+       its path reports when the runs were stopped, so it gives
        no verdict
 
 What changed after it
