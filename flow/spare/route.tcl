@@ -252,6 +252,7 @@ foreach {- rule sources layer_box} [regexp -all -inline {violation type: ([^\n]*
 set close_nets {}
 if {!$own && ![llength $free]} {
   set gap [expr {round(0.1 * $dbu)}]
+  set close_bin [expr {round(2 * $dbu)}]
   set new_boxes {}
   foreach name $nets {
     set wire [[$block findNet $name] getWire]
@@ -267,20 +268,41 @@ if {!$own && ![llength $free]} {
           set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
         }
         foreach box $boxes {
-          lappend new_boxes [list [[lindex $box 0] getName] {*}[lrange $box 1 end]]
+          lassign $box layer nx0 ny0 nx1 ny1
+          set layer [$layer getName]
+          for {set bx [expr {$nx0 / $close_bin}]} {$bx <= $nx1 / $close_bin} {incr bx} {
+            for {set by [expr {$ny0 / $close_bin}]} {$by <= $ny1 / $close_bin} {incr by} {
+              dict lappend new_boxes $layer,$bx,$by [list $nx0 $ny0 $nx1 $ny1]
+            }
+          }
         }
       }
     }
   }
+
+  # New wires are kept in 2 um bins per layer, and a held shape is compared
+  # only with those in the bins it reaches. Comparing every pair kept one
+  # core busy for most of the first round on a top (run eco3-01).
+  set close_found {}
   foreach owner $owners {
     lassign $owner layer x0 y0 x1 y1 name
-    if {$name in $close_nets} continue
-    foreach box $new_boxes {
-      lassign $box new_layer nx0 ny0 nx1 ny1
-      if {$new_layer eq $layer && $x1 + $gap > $nx0 && $x0 - $gap < $nx1 && $y1 + $gap > $ny0 && $y0 - $gap < $ny1} {
-        lappend close_nets $name
-        break
+    if {[dict exists $close_found $name]} continue
+    set close 0
+    for {set bx [expr {($x0 - $gap) / $close_bin}]} {!$close && $bx <= ($x1 + $gap) / $close_bin} {incr bx} {
+      for {set by [expr {($y0 - $gap) / $close_bin}]} {!$close && $by <= ($y1 + $gap) / $close_bin} {incr by} {
+        if {![dict exists $new_boxes $layer,$bx,$by]} continue
+        foreach box [dict get $new_boxes $layer,$bx,$by] {
+          lassign $box nx0 ny0 nx1 ny1
+          if {$x1 + $gap > $nx0 && $x0 - $gap < $nx1 && $y1 + $gap > $ny0 && $y0 - $gap < $ny1} {
+            set close 1
+            break
+          }
+        }
       }
+    }
+    if {$close} {
+      lappend close_nets $name
+      dict set close_found $name 1
     }
   }
 }
