@@ -197,7 +197,10 @@ and ``llr_ready`` are both high. ``llr_data`` holds eight 8-bit extrinsic
 LLRs, two's complement in LLR units from -127 to 127, the oldest step in
 bits 7:0. Beats come in stream order, eight for each window, with no tags.
 ``llr_data`` holds its value while ``llr_valid`` is high and
-``llr_ready`` is low.
+``llr_ready`` is low. With ``llr_ready`` high from the edge that accepts a
+frame's last sample beat, and no reset in between, the frame's last LLR beat
+is delivered at most 345 ``clk_core`` cycles after that edge, and a commit
+does not add to this (siena-bcjr specification, section Partition schedule).
 
 Registers
 ---------

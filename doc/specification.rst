@@ -257,10 +257,41 @@ backward steps, 7 of branch metric and LLR pipeline, one reorder write, 9
 for eight beats on four collector credits, and 3 through the collector
 queue and the output register. That is 156 + q + w cycles, with q the queue
 wait and w the boundary wait, at most 226. A one-window frame into an idle
-block takes 156 cycles, and eight beats sent back to back 163. For longer
-frames no bound follows from the schedule alone, because a partition may
-still hold older windows, each of which takes a slot, and the collector
-returns windows in stream order.
+block takes 156 cycles, and eight beats sent back to back 163.
+
+A frame that finds the block busy waits for the older windows that the
+partitions still hold, and their number is bounded. Let ``W`` be the
+frame's last window and ``p`` its partition, with cycles counted from the
+edge that accepts the frame's last beat and ``llr_ready`` high from then on.
+The port strip holds at most two beats, so at least six beats of ``W`` have
+been dealt. Partition ``p`` has only eight input credits, so its window
+before ``W`` (``W-6``) has been written into an area, and the three areas
+hold at most ``W-18``, ``W-12`` and ``W-6``. That leaves ``p`` four backward
+passes, for ``W-18``, ``W-12``, ``W-6`` and ``W``. ``W-18`` has already been
+forwarded. A frame end can put a forward-only slot in front of it, after a
+backward-only slot for ``W-24``, but only if ``W-18`` was not ready when that
+slot started. The beats from ``W-18``'s warm-up to ``W`` take the port at
+least 138 cycles, so both slots have ended by the frame's last beat. The
+same count in each other partition, whose newest window must also take its
+four warm-up beats, shows that the partition of ``W-1`` has started the
+backward pass of ``W-19``. Its reorder banks therefore no longer
+hold ``W-31``, so the collector has taken at least four beats of ``W-31``.
+
+The first of the four slots waits for the reorder bank that its parity
+picks. That bank holds ``W-30``, or ``W-24`` if ``p`` ran the backward-only
+and forward-only slots above, and the second case is the longer wait. The
+collector takes the last four beats of ``W-31`` in 4 cycles and each of
+``W-30`` to ``W-25`` in 9 (four beats from its queue, then four on the
+credit loop), and the last beat of ``W-24`` leaves its bank 3 cycles after
+the collector takes its fourth beat, 65 cycles after the frame's last
+beat. The slot starts one cycle later and the next three follow at once,
+so the backward pass of ``W`` starts at 66 + 3 x 64 = 258 and its last LLR
+beat leaves 87 cycles later, at 345. No later slot waits for a bank,
+because each bank has been read out before ``p`` comes back to it. The
+other partitions have one backward pass fewer, so they deliver ``W-5`` to
+``W-1`` before ``W``. The bound is therefore 345 cycles for any frame, and a
+commit does not add to it. The frame's first beat has left the distributor
+before its last beat can be accepted, and loading a set stops no partition.
 
 Read schedule
 ~~~~~~~~~~~~~
