@@ -56,8 +56,8 @@ max = 0
 # paths that are cut, the leaf clock and scan enable nets of the new flops
 # (at most 16 each) and the tie nets of the clusters whose cells are taken
 # or that tie a pin low (at most 31). reports/eco3_rewire.rpt lists them:
-# on release 2.1's top the stage gave 112 (65 new, 47 of the start, with
-# seven leaf clock nets, two scan enable nets and 18 tie nets). Every
+# on release 2.1's top the stage gave 115 (65 new, 50 of the start, with
+# nine leaf clock nets, four scan enable nets and 18 tie nets). Every
 # other net is held out of the router, except a net that a routing round
 # finds in the way or within 0.1 um of an ECO wire, and the keep stage
 # writes the start's wire back on it unless it lies within 2 um of an ECO
