@@ -66,10 +66,20 @@ $(ECO3_OUT)/5_1_patch.odb: $(ECO3_STAMPS)/rewire.sha
 
 # the rewired nets routed with every other net held, as the spare stage does
 $(ECO3_STAMPS)/route.sha: $(ECO3_OUT)/5_1_patch.odb FORCE
-	@flow/stamp $@ $< flow/spare/route.tcl flow/spare/route.sh $(ECO3_SETTINGS)
+	@flow/stamp $@ $< flow/spare/route.tcl flow/spare/route.sh flow/eco3/close.tcl $(ECO3_SETTINGS)
 
+# After the rounds, a held net within 0.1 um of a routed wire goes to the
+# router in another pass of rounds, which routes again from the rewired
+# database with the longer list of freed nets.
 $(ECO3_OUT)/5_eco.odb: $(ECO3_STAMPS)/route.sha
+	rm -f $(ECO3_OUT)/reports/eco3_close.rpt
 	$(ECO3_ENV) flow/spare/route.sh $(ECO3_OUT)
+	for pass in 1 2 3 4; do \
+	  $(ECO3_ENV) OUT_DIR=$(ECO3_OUT) $(OPENROAD) flow/eco3/close.tcl -log $(ECO3_OUT)/logs/5_2_close_$$pass.log || exit 1; \
+	  test -f $(ECO3_OUT)/spare_route_close || exit 0; \
+	  $(ECO3_ENV) SPARE_ROUTE_RESUME=1 flow/spare/route.sh $(ECO3_OUT) || exit 1; \
+	done; \
+	echo "eco3: held nets still close to routed wires after four passes"; rm -f $@; exit 1
 
 $(ECO3_STAMPS)/keep.sha: $(ECO3_OUT)/5_eco.odb FORCE
 	@flow/stamp $@ $< $(ECO3_START) flow/eco1/keep.tcl $(ECO3_SETTINGS)
