@@ -308,9 +308,10 @@ scripts and sign-off checks.
        of partitions 0 and 3.
      - minor
      - A release 2.2 section gives the reset behaviour, the eight chains
-       with two top flops at their ends and the spares used, once ECO 3's
-       layout exists.
-     - the documents against ECO 3's rewire and chain reports
+       with two top flops at their ends and the spares used, and the
+       Resets table says what a fabric reset keeps.
+     - the integration notes' section Release 2.2 and its Resets table,
+       against the rewire and chain reports of run eco3-02
    * - E5
      - On ECO 3's first layout (run eco3-01) each new flop ended a block
        chain of its own, so ``frames_stable``'s output carried the Gray
@@ -327,5 +328,7 @@ scripts and sign-off checks.
        AO22, the AO22 go to the bits nearest first, no spare flop over
        70 um from every chain path is taken, and a leaf takes at most two
        new flops.
-     - ECO 3's next layout: ``make eco3-timing`` (now at TT as well) and
-       sign-off's slack, clocks and electrical checks
+     - sign-off's slack, clocks and electrical checks on run eco3-02: all
+       pass, setup +2.6 ps at SS from ``frames_stable6`` to
+       ``ahb_hrdata[0]``, 290.1 ps of slew at SS and 55.4 ps of clock pin
+       slew at TT

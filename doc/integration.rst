@@ -175,9 +175,11 @@ during a reset.
        again before ``smp_ready`` rises.
    * - ``rst_fabric_n``
      - 16 ``clk_fabric`` cycles
-     - Returns the register file to its reset values and commits them.
-       The core and its traffic go on. An AHB transfer during the reset
-       gets the two-cycle ERROR response.
+     - Returns the register file's writable registers, ``STATUS.pending``
+       and ``STATUS.format_error`` to their reset values and commits them.
+       The status read from the core (``FRAMES`` and the rest of
+       ``STATUS``) keeps the core's state. The core and its traffic go on.
+       An AHB transfer during the reset gets the two-cycle ERROR response.
 
 An AHB transfer two ``clk_fabric`` edges after ``rst_fabric_n`` rises gets
 OKAY. In shift the tester holds both resets high.
@@ -678,9 +680,12 @@ one with its cell, place and region (``runs/spare_part.txt``,
      - 322, 41.38 um2 (1.48% of release 1.2's top cell area)
      - 20 at the spine's west end, 7 along the spine, 4 in the port strip
 
-ECO 2 took nine spare flops and 77 spare gates of the 20 west clusters.
-What is left there for a later metal-only ECO is in the top's table less
-the cells that ``reports/eco2_rewire.rpt`` of ECO 2's build names.
+ECO 2 took nine spare flops and 77 spare gates of the 20 west clusters,
+and ECO 3 took 16 flops and 49 gates more, three of them (an AO22, an XOR2
+and an inverter) of the spine's cluster 20. What is left there for a
+later metal-only ECO is in the top's table less the cells that
+``reports/eco2_rewire.rpt`` of ECO 2's build and
+``reports/eco3_rewire.rpt`` of ECO 3's name.
 
 A later metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -699,6 +704,53 @@ moved and removed at 0. A new flop that must scan joins a chain of its
 own shift group, and the chain report is rewritten with its new length,
 since the own shift check reads it. A path that needs hold delay takes it
 from the spare ``HB1xp67`` cells, since no cell can be added.
+
+Release 2.2: status crossings
+-----------------------------
+
+Release 2.2 is release 2.1 with ECO 3 made on the top's spare cells in
+metal only (``eco/README.rst``). It mends two faults of the status that
+crosses from the core, and no LLR changes:
+
+- A fabric reset alone keeps ``FRAMES`` and ``STATUS.core_reset``,
+  ``idle``, ``pass`` and ``overflow``, so the first transfer after it reads
+  the core's state. Their synchronizers and the pass filter no longer take
+  the fabric reset. Before 2.2 that read returned 0.
+- ``FRAMES`` is taken only after two equal fabric samples, as the pass
+  number already was, so a read around a core reset returns the count
+  before it or 0, never a mix of two counts. The count still follows the
+  core within 4 ``clk_core`` and 5 ``clk_fabric`` cycles (siena-bcjr
+  interface, section Registers).
+
+For an integrator:
+
+- The pins, their order and places, the outline, the bumps, the supply
+  straps and both levels' abstracts are those of release 2.1. The
+  partition and its views are release 2.1's, and no cell of the top was
+  added, moved or removed.
+- ECO 3 takes 49 spare gates and 16 spare flops of the top's west
+  clusters. The flops are on ``clk_fabric``, two at most on one leaf of the
+  register file's tree.
+- Eight chains of partition 3, all in shift group A, end in two of the new
+  flops each, between the partition's ``scan_out`` pin and the top's port:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - flops per chain
+     * - 82, 90, 93, 100, 102, 106
+       - 204 (202 before)
+     * - 87, 104
+       - 205 (203 before)
+
+  A tester's pattern for each of them is two bits longer, and the
+  inversion of each chain is unchanged, since ``SDFHx1`` inverts. The
+  longest chain is still 162 with 209 flops, and group A now holds 11,149
+  flops.
+- A fabric reset no longer clears the status read from the core (section
+  Resets). Software that treated a zero ``FRAMES`` after a fabric reset as
+  a restart of the count must read it from a core reset instead.
 
 Known limitations
 -----------------

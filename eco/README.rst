@@ -451,8 +451,12 @@ metal only, as ECO 2 did on the spare base:
   gains a table of these chain ends, which the chain check and the top
   shift simulation read.
 
-The spare stage's routing session routes only the changed nets, the keep
-stage writes the start's wire back on every other net, and
+The spare stage's routing session routes only the changed nets. It looks
+for held nets within 0.1 um of a new wire only after its first round, so
+``flow/eco3/close.tcl`` searches the routed database again after the
+rounds, and while it finds any, the rounds run again from the rewired
+database with those nets left to the router too (four passes at most).
+The keep stage then writes the start's wire back on every other net, and
 ``signoff/eco3.toml`` judges the result against ECO 2's top with
 ``base_layers``, ports, pins, pin order and outline kept and cells added,
 moved and removed at 0. ``make eco3-timing`` times ECO 2 and ECO 3 in one
@@ -483,4 +487,7 @@ ECO stage took most of the rest; release 2.1's record gives 36, 33 and 24 minute
 for ``make eco1``, ``spare-top`` and ``eco2``, and about 70 minutes for a
 top's sign-off run, most of it in ``drc``. In the build of run eco3-01
 on the same machine they took 80, 56 and 31 minutes, and ``make eco3``
-92 minutes (two routing rounds).
+92 minutes (two routing rounds). On a new machine with nothing beside
+them (run eco3-02), ``make -j2 top-final`` took 2 hours 35 minutes,
+``make eco1`` 32 minutes, ``spare-top`` 15, ``eco2`` 14 and ``eco3`` 23,
+with the faster search for close held nets of commit 1ec2655.
