@@ -74,9 +74,10 @@ $(ECO3_STAMPS)/route.sha: $(ECO3_OUT)/5_1_patch.odb FORCE
 $(ECO3_OUT)/5_eco.odb: $(ECO3_STAMPS)/route.sha
 	rm -f $(ECO3_OUT)/reports/eco3_close.rpt
 	$(ECO3_ENV) flow/spare/route.sh $(ECO3_OUT)
-	for pass in 1 2 3 4; do \
-	  $(ECO3_ENV) OUT_DIR=$(ECO3_OUT) $(OPENROAD) flow/eco3/close.tcl -log $(ECO3_OUT)/logs/5_2_close_$$pass.log || exit 1; \
+	for pass in 1 2 3 4 5; do \
+	  $(ECO3_ENV) $(OPENROAD) flow/eco3/close.tcl -log $(ECO3_OUT)/logs/5_2_close_$$pass.log || exit 1; \
 	  test -f $(ECO3_OUT)/spare_route_close || exit 0; \
+	  test $$pass -lt 5 || break; \
 	  $(ECO3_ENV) SPARE_ROUTE_RESUME=1 flow/spare/route.sh $(ECO3_OUT) || exit 1; \
 	done; \
 	echo "eco3: held nets still close to routed wires after four passes"; rm -f $@; exit 1
