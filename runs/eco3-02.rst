@@ -33,10 +33,15 @@ committed, since the layout fails sign-off and is replaced.
     PASS  goals        10 of 10 items passed, 0 s
     SIGNOFF FAIL eco3 (not signed off): 27 passed; failed: routing; not applicable: lock, antenna, rebuilt, faults, record; not run: drc
     PASS  lock         2 of 2 items passed, 0 s    (run apart)
+    FAIL  drc          3 of 4 items passed, 2778 s    (run apart)
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (70.66, 113.70) in bcjr_top; stock blocks have none
+            note: the deck ran on 234 of the die's 1166 windows; --seed draws others
 
 Every other check of the run passed: size, structure, design, placement,
 crossings, bench, power, grid, macros, rtl, coverage, parasitics,
 corners, ir, gatesim, exceptions, constrained, sdc, mutants and levels.
+The ``drc`` run found the same corner spacing as ``routing`` and nothing
+else in the windows that it drew.
 
 .. list-table::
    :header-rows: 1

@@ -442,11 +442,11 @@ them has run. Areas are die areas.
      - 111,686
      - ``eco3-01.rst``
    * - eco3-02
-     - ECO 3's second layout on release 2.1's top, rebuilt on a new machine (49 gates, 16 flops, 115 nets, two new flops at the end of each of eight chains of partition 3): sign-off fails routing on one M3 corner spacing between an ECO net and a held net; slack, electrical and clocks now pass, with 26 other checks; the routing stage gained a search for held nets close to the last round's wires after it
+     - ECO 3's second layout on release 2.1's top, rebuilt on a new machine (49 gates, 16 flops, 115 nets, two new flops at the end of each of eight chains of partition 3): sign-off fails routing and drc on one M3 corner spacing between an ECO net and a held net; slack, electrical and clocks now pass, with 26 other checks; the routing stage gained a search for held nets close to the last round's wires after it
      - +2.6 (sign-off, SS)
      - 0
      - +6.6 (FF, sign-off)
      - 0
-     - not judged in the record (``drc`` ran apart)
+     - 1 (sign-off drc, the same M3 corner spacing, 234 of 1,166 windows)
      - 111,686
      - ``eco3-02.rst``
