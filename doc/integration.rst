@@ -710,7 +710,8 @@ Release 2.2: status crossings
 
 Release 2.2 is release 2.1 with ECO 3 made on the top's spare cells in
 metal only (``eco/README.rst``). It mends two faults of the status that
-crosses from the core, and no LLR changes:
+crosses from the core, and no LLR changes. Its layout is not yet signed
+off, and the README gives how far it has come.
 
 - A fabric reset alone keeps ``FRAMES`` and ``STATUS.core_reset``,
   ``idle``, ``pass`` and ``overflow``, so the first transfer after it reads
@@ -724,12 +725,12 @@ crosses from the core, and no LLR changes:
 
 For an integrator:
 
-- The pins, their order and places, the outline, the bumps, the supply
-  straps and both levels' abstracts are those of release 2.1. The
-  partition and its views are release 2.1's, and no cell of the top was
-  added, moved or removed.
-- ECO 3 takes 49 spare gates and 16 spare flops of the top's west
-  clusters. The flops are on ``clk_fabric``, two at most on one leaf of the
+- The pins, their order and places, the outline, the bumps and the
+  supply straps are those of release 2.1, as sign-off's ``frozen`` check
+  holds them. The partition and its views are release 2.1's, and no cell
+  of the top was added, moved or removed.
+- ECO 3 takes 16 spare flops and 46 spare gates of the top's west
+  clusters and three gates of the spine's cluster 20. The flops are on ``clk_fabric``, two at most on one leaf of the
   register file's tree.
 - Eight chains of partition 3, all in shift group A, end in two of the new
   flops each, between the partition's ``scan_out`` pin and the top's port:
