@@ -161,7 +161,7 @@ eco3-check-xprop: $(ECO3_OUT)/src.done
 eco3-check-layout:
 	$(MAKE) --no-print-directory check-layout-top LAYOUT_ODB=$(ECO3_OUT)/6_final.odb LAYOUT_WORK=$(ECO3_CHECKS)/layout
 
-# shift through every chain, eight of partitions 0 and 3 with two top flops at their ends
+# shift through every chain, eight of partition 3 with two top flops at their ends
 eco3-check-scan:
 	tests/scan/run_top_shift.sh $(ECO3_OUT)/6_final.odb $(ECO3_OUT)/reports/scan_chains.rpt \
 	  $(ECO3_PART_DIR)/6_final.odb $(ECO3_PART_DIR)/reports/scan_chains.rpt $(ECO3_CHECKS)/shift_top

@@ -109,3 +109,17 @@ eco2,setup_slack_ns,0.029274
 eco2,synth_cells,12005
 eco2,timed_endpoints,20787
 eco2,wire_length_um,326051
+eco3,bench_steps_per_kcycle,5997
+eco3,cell_area_um2,2833.52
+eco3,core_area_um2,108525
+eco3,die_area_um2,111686
+eco3,excepted_endpoints,2920
+eco3,exceptions,26
+eco3,hold_slack_ns,0.006583
+eco3,max_delays_ns,1
+eco3,period_ns,1.111
+eco3,power_mw,278.609
+eco3,setup_slack_ns,0.002574
+eco3,synth_cells,12052
+eco3,timed_endpoints,20883
+eco3,wire_length_um,329003
