@@ -332,3 +332,18 @@ scripts and sign-off checks.
        pass, setup +2.6 ps at SS from ``frames_stable6`` to
        ``ahb_hrdata[0]``, 290.1 ps of slew at SS and 55.4 ps of clock pin
        slew at TT
+   * - E6
+     - The spare routing session searches for held nets within 0.1 um of
+       a new wire only after its first round. On ECO 3's second layout
+       (run eco3-02) the second round routed the synchronizer output
+       ``_00039_`` past the held wire of ``_00284_`` at an M3 corner
+       spacing that the router does not check against held wires, and
+       sign-off's routing and drc checks failed on it.
+     - serious
+     - After the rounds ``flow/eco3/close.tcl`` searches the routed
+       database again; while it finds close held nets, the rounds run
+       again from the rewired database with those nets freed, four passes
+       at most, and the stage fails if any remain. The keep stage then
+       writes the start's wire back on every other net.
+     - sign-off's routing and drc checks on run eco3-03 (the passes freed
+       92, 11 and 1 held nets, then found none; 0 violations)

@@ -450,3 +450,12 @@ them has run. Areas are die areas.
      - 1 (sign-off drc, the same M3 corner spacing, 234 of 1,166 windows)
      - 111,686
      - ``eco3-02.rst``
+   * - eco3-03
+     - ECO 3's third layout on release 2.1's top, the same rewiring as eco3-02 with three close-net passes after the routing rounds (92, 11 and 1 held nets freed): sign-off passes every check (``--record`` with drc and lock apart, then the ``--release`` run: SIGNOFF PASS, 31 checks); flat timing and every own check pass; a rebuild gives the same databases. Release 2.2
+     - +2.6 (sign-off, SS)
+     - 0
+     - +6.6 (FF, sign-off)
+     - 0
+     - 0 (sign-off drc, 234 of 1,166 windows)
+     - 111,686
+     - ``eco3-03.rst``
