@@ -710,8 +710,9 @@ Release 2.2: status crossings
 
 Release 2.2 is release 2.1 with ECO 3 made on the top's spare cells in
 metal only (``eco/README.rst``). It mends two faults of the status that
-crosses from the core, and no LLR changes. Its layout is not yet signed
-off, and the README gives how far it has come.
+crosses from the core, and no LLR changes. Its layout is signed off
+(run eco3-03): setup is met by +2.6 ps at SS into ``ahb_hrdata[0]``
+and hold by +6.6 ps at FF.
 
 - A fabric reset alone keeps ``FRAMES`` and ``STATUS.core_reset``,
   ``idle``, ``pass`` and ``overflow``, so the first transfer after it reads

@@ -490,4 +490,9 @@ on the same machine they took 80, 56 and 31 minutes, and ``make eco3``
 92 minutes (two routing rounds). On a new machine with nothing beside
 them (run eco3-02), ``make -j2 top-final`` took 2 hours 35 minutes,
 ``make eco1`` 32 minutes, ``spare-top`` 15, ``eco2`` 14 and ``eco3`` 23,
-with the faster search for close held nets of commit 1ec2655.
+with the faster search for close held nets of commit 1ec2655. With the
+close-net passes, ``make eco3`` took 62 minutes beside sign-off runs on
+the same machine (run eco3-03): 16 minutes for the first round and 13 to
+15 for each of its three passes, which freed 92, 11 and 1 held nets and
+then found none. Run eco3-03 is release 2.2; its ``--release`` run took
+43 minutes at seven cores, ``drc`` most of it.
